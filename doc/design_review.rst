@@ -1,0 +1,149 @@
+Novelda-BFP design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it and
+recomputing its budgets. Every finding below was fixed in the plan, and the *Novelda-BFP specification* and the
+*Novelda-BFP interface* carry the fixed version. A second review of the fixed plan added cases S1 to S6. Tile bench and
+top bench runs are named by their ``+test`` names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lone key with two or three probes in one bank waits one or two extra grant cycles. In a nine-stage pipeline it
+       reached the line buffer after 10 or 11 cycles, and about a third of all keys share a bank between their probes.
+     - high
+     - The conflict-free path was cut to seven stages by bypassing the empty queue and writing the hash straight into a
+       free window slot.
+     - tile bench ``latency``, with keys whose probes hit three, two and one banks
+   * - R2
+     - After a flush, tiles at the east end finish their partial lines first and take new probe tuples. Their lines of
+       the next batch could leave before a west tile's last flushed line and before the status beat, also with
+       ``m_line_tready`` held low for a long time.
+     - high
+     - Each tile sends an end marker behind its last line on the same path. The merge takes nothing more from a tile
+       after its marker until all eight markers are in and the status beat has left.
+     - top bench ``flush_stall``
+   * - R3
+     - A partition has a full buffer queued and two tuples in the other buffer. A flush queues the second buffer too,
+       and the next survivor of that partition overwrites one of the queued lines.
+     - high
+     - A buffer is busy from the cycle it is queued until its second half has been read, and a survivor with no free
+       buffer stalls the window.
+     - tile bench ``partial``
+   * - R4
+     - A probe whose key has two probes in one bank is followed on the next beat by a clear pair. The clear reaches the
+       banks before the key's last probe, which reads zero and drops the key. A flush can likewise close a line before
+       a survivor in the scatter stage has been written.
+     - high
+     - A control entry leaves the tile's queue only when the window is empty, no bank access is pending and the last
+       survivor is written, and later entries wait until it has finished.
+     - tile bench ``control``, top bench ``conflict_control``
+   * - R5
+     - The core reset falls while ``s_row0_tvalid`` and the registered ``tready`` are high. At the next edge the
+       upstream sees a transfer, and the input register, reset at the same edge, drops the beat.
+     - high
+     - Fully synchronous reset with a port reset that closes the handshakes one edge before the logic reset (see S4,
+       which replaced the first fix).
+     - top bench ``core_reset``, ``resets_min``, tile bench ``reset``
+   * - R6
+     - A register behind a clock gate whose enable is 0 during reset gets no edge and keeps its power-up value, such as a
+       random credit count or a phantom window slot.
+     - medium
+     - The clock-gate wrapper opens while the domain's reset is asserted.
+     - four-state reset simulation from all X
+   * - R7
+     - With the kit's bank model a clear of an unknown word stays unknown, so the first survivor decision after power-up
+       is unknown. The plan also left the filter undefined after reset.
+     - medium
+     - The project's own bank and register-file models with plain writes are used in every simulation, and every core
+       reset is followed by an automatic clear with ``tready`` low.
+     - four-state reset simulation, top bench ``core_reset`` (two joins back to back, and a probe in the first accepted
+       beat)
+   * - R8
+     - The west edge carries about 1,680 pins. The first spine band held 1,312 M4 tracks, and with M6 the pins took 73%
+       of all tracks at the edge.
+     - high
+     - West pins on M4 and M6 over the spine band and into the west margin, with at most about 60% of the edge tracks
+       used.
+     - first top floorplan, pin placement and global route with tile abstracts
+   * - R9
+     - The spine carries about 1,580 wires between the dispatcher and the first column, not 1,300. In a 63 um spine
+       they took 91% of the usable M4 and M6 tracks before the grid and trunks.
+     - high
+     - Spine of 85 um, tile core of 121 x 164 um and die of 541 x 433 um at 1.25 : 1.
+     - first top floorplan global route, with the spine's congestion by layer
+   * - R10
+     - In R0 or MY a bank's address, enable and clock pins lie at the top of its 42 um edge. In the north row this put
+       them about 100 um from the window, beyond the distance that the grant loop allows.
+     - medium
+     - North row placed R180 and MX, so that its pins face the band, at most about 70 um away.
+     - placed tile, distance from the window flops to every bank's ``addr_in``, ``ce_in`` and ``we_in``, and the
+       loop's slack at SS with all derates
+   * - R11
+     - The tile core was sized at exactly 52% of the synthesis area, but utilization is measured on the routed tile,
+       where taps and repair, clock-tree and hold buffers add 5 to 10%. The tile would have reached about 54%.
+     - medium
+     - Core sized from the synthesis area plus taps plus 10%.
+     - the utilization script on the first routed tile
+   * - R12
+     - The IR split was set at 0.7 V typical. At 0.63 V the macros' fixed milliwatts draw 1.23 times the current, so a
+       tile that met 0.6% at 0.7 V shows 0.74%.
+     - medium
+     - The drop is judged at the slow corner, 3.8 mV in the tile and 8.8 mV at the top of 0.63 V.
+     - static IR runs of both levels at SS and the script that sums the worst tile and top drops
+   * - R13
+     - The top's single clock trunk tapped the two feedthrough stages, which are ``fabric_clk`` sinks. A second trunk the
+       length of the die is needed in the same spine, and the spine's M6 budget had not counted it.
+     - medium
+     - Two trunks, one for each clock, both counted in the spine's M6 budget.
+     - top clock-tree run with both trunks, its trunk-layer report, the fabric skew between the two stages and the
+       spine's congestion
+   * - S1
+     - Two builds into one bank word, back to back, could lose a bit when the second reads the word before the first has
+       written it back.
+     - high
+     - The write-back is captured at the end of the cycle after the grant, with the bit ORed combinationally into
+       ``rd_out``, and the bank grants nothing in that cycle.
+     - tile bench ``same_word``
+   * - S2
+     - No check of the sign-off command applies the 4% aging derate, so setup with aging was not signed off anywhere.
+     - high
+     - The project's own aged setup run at SS on extracted parasitics, for each level and flat, which reports the derate
+       in force.
+     - the aged setup scripts and their runs at both levels and flat
+   * - S3
+     - The top's IR run had no current for the eight tiles, so the top's drop left out most of the load.
+     - medium
+     - The top's run counts each tile with the power of that tile's own run, which is the sign-off default for a
+       hardened block.
+     - static IR run of the top, whose report shows the tiles' power
+   * - S4
+     - Gating the handshake outputs with an asynchronously asserted reset still let a transfer into logic that was being
+       reset, and put an asynchronous path on the ports.
+     - high
+     - Assertion is synchronized too. The port reset drops the handshake outputs first and the logic reset follows one
+       cycle later.
+     - top bench ``core_reset``, ``resets_min``
+   * - S5
+     - The drop along a tile's M6 straps between the top's via stacks was counted at neither level, because the tile's
+       run was fed over the whole straps.
+     - medium
+     - The tile's IR run is fed only at the via-stack points that the top places (``power.sources``).
+     - static IR run of the tile with those sources
+   * - S6
+     - The end of a tile's clear could not be seen by the top, and the initial credit counts were undefined.
+     - high
+     - Credit counters start at 0, each tile sends ``QUEUE_DEPTH`` credits after its clear, and ``tready`` waits for
+       all of them.
+     - top bench ``core_reset``, ``workload``
+
+R2 was found twice, once for ordinary operation and once for mode changes, and is listed once. The review also offered
+another fix for R1, distinct banks by construction (probe ``i`` uses bank ``b ^ i``). It was not taken, because the
+shorter pipeline already meets the latency limit.
