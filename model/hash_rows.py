@@ -1,11 +1,4 @@
 #!/usr/bin/env python3
-"""Hash matrix rows of the Bloom filter and the radix hash.
-
-Each output bit r of hash k is the parity of the key ANDed with row r of that
-hash, where the rows are the successive outputs of splitmix64 started from the
-hash's seed. Run as a script to write rtl/bfp_hash_pkg.sv.
-"""
-
 import pathlib
 import sys
 

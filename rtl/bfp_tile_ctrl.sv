@@ -1,0 +1,141 @@
+module bfp_tile_ctrl
+  import bfp_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  input  logic                        offer_valid,
+  input  logic [1:0]                  offer_kind,
+  input  logic [3:0]                  offer_opcode,
+  output logic                        take,
+
+  output logic                        insert_valid,
+  input  logic                        insert_ready,
+  input  logic                        window_empty,
+  input  logic                        scatter_idle,
+  input  logic                        survivor_written,
+
+  output logic                        clear_active,
+  output logic [WORD_ADDR_BITS-1:0]   clear_word,
+
+  output logic                        flush_valid,
+  output logic [PARTITION_BITS-1:0]   flush_partition,
+
+  output logic                        marker_request,
+  output logic [2*COUNT_BITS-1:0]     marker_counts,
+  input  logic                        marker_sent,
+
+  output logic                        in_credit
+);
+
+  typedef enum logic [2:0] {
+    STATE_CLEAR,
+    STATE_CREDIT,
+    STATE_IDLE,
+    STATE_FLUSH,
+    STATE_MARKER
+  } state_t;
+
+  state_t                     state;
+  logic [WORD_ADDR_BITS-1:0]  step;
+  logic                       after_reset;
+  logic                       offer_control;
+  logic                       control_take;
+  logic                       tuple_take;
+  logic                       drained;
+  logic [COUNT_BITS-1:0]      survivors;
+  logic [COUNT_BITS-1:0]      probes;
+
+  // a control entry waits until every earlier key has left the window and the scatter unit
+  assign offer_control = offer_kind[1];
+  assign drained = window_empty & scatter_idle;
+  assign insert_valid = (state == STATE_IDLE) & offer_valid & ~offer_control;
+  assign tuple_take = insert_valid & insert_ready;
+  assign control_take = (state == STATE_IDLE) & offer_valid & offer_control & drained;
+  assign take = tuple_take | control_take;
+
+  assign clear_active = (state == STATE_CLEAR);
+  assign clear_word = step;
+  assign flush_valid = (state == STATE_FLUSH);
+  assign flush_partition = step[PARTITION_BITS-1:0];
+  assign marker_request = (state == STATE_MARKER);
+  assign marker_counts = {probes, survivors};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= STATE_CLEAR;
+      step <= '0;
+      after_reset <= 1'b1;
+    end else begin
+      case (state)
+        STATE_CLEAR: begin
+          step <= step + 1'b1;
+          if (step == WORD_ADDR_BITS'(BANK_WORDS - 1)) begin
+            state <= after_reset ? STATE_CREDIT : STATE_IDLE;
+          end
+        end
+        STATE_CREDIT: begin
+          step <= step + 1'b1;
+          if (step == WORD_ADDR_BITS'(QUEUE_DEPTH - 1)) begin
+            step <= '0;
+            after_reset <= 1'b0;
+            state <= STATE_IDLE;
+          end
+        end
+        STATE_IDLE: begin
+          if (control_take && offer_opcode == OP_CLEAR) begin
+            state <= STATE_CLEAR;
+          end
+          if (control_take && offer_opcode == OP_FLUSH) begin
+            state <= STATE_FLUSH;
+          end
+        end
+        STATE_FLUSH: begin
+          step <= step + 1'b1;
+          if (step == WORD_ADDR_BITS'(PARTITIONS - 1)) begin
+            step <= '0;
+            state <= STATE_MARKER;
+          end
+        end
+        STATE_MARKER: begin
+          if (marker_sent) begin
+            state <= STATE_IDLE;
+          end
+        end
+        default: begin
+          state <= STATE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // batch counters for the end marker
+  always_ff @(posedge clk) begin
+    if (!rst_n || marker_sent) begin
+      survivors <= '0;
+      probes <= '0;
+    end else begin
+      if (survivor_written) begin
+        survivors <= survivors + 1'b1;
+      end
+      if (tuple_take && offer_kind == KIND_PROBE) begin
+        probes <= probes + 1'b1;
+      end
+    end
+  end
+
+  // one credit for every entry taken, and the initial credits after the reset clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_credit <= 1'b0;
+    end else begin
+      in_credit <= take | (state == STATE_CREDIT);
+    end
+  end
+
+  one_credit_source: assert property (@(posedge clk) disable iff (!rst_n)
+    !(take && state == STATE_CREDIT));
+  control_when_drained: assert property (@(posedge clk) disable iff (!rst_n)
+    !(state != STATE_IDLE && !drained));
+
+endmodule
