@@ -1,0 +1,30 @@
+# synthesis, place and route, simulation and equivalence checking
+SYNTHESIS ?= gatesyn
+PLACE_AND_ROUTE ?= $(shell command -v laypnr)
+SIMULATOR ?= poppy
+EQUIVALENCE ?= eqcheck
+TOOL_THREADS ?= 4
+
+# $(call synthesize,LEVEL,FOLDER[,SOURCES]): netlist FOLDER/LEVEL.v, cell counts, stages for equivalence
+# The run record turns a constraint that fails to read into exit code 2.
+synthesize = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTHESIS) --run-record $(2)/synth.run.json tools/synth.tcl $(1) $(2) $(3)
+
+# $(call layout,LEVEL,WORK,TARGETS): OpenROAD-flow-scripts on the router, from the synthesized netlist
+# The netlist and constraints are copied in as the flow's synthesis results, which -o keeps make from redoing.
+layout_results = $(2)/results/asap7/$(1)/base
+layout = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(2) \
+	OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(TOOL_THREADS) \
+	-o $(abspath $(call layout_results,$(1),$(2)))/1_2_yosys.v \
+	-o $(abspath $(call layout_results,$(1),$(2)))/1_2_yosys.sdc $(3)
+layout_inputs = mkdir -p $(call layout_results,$(1),$(2)) && \
+	cp $(3) $(call layout_results,$(1),$(2))/1_2_yosys.v && \
+	cp constraints/$(1).sdc $(call layout_results,$(1),$(2))/1_2_yosys.sdc
+
+# $(call layout_script,LEVEL,WORK,SCRIPT): a script of our own in the flow's setting
+layout_script = $(call layout,$(1),$(2),run) RUN_SCRIPT=$(abspath $(3))
+
+# $(call simulate,FILE_LIST,TOP,SEED)
+simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
+
+# $(call prove,JOB)
+prove = $(EQUIVALENCE) --config $(1)
