@@ -1,0 +1,58 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+BUILD := build
+LEVELS := bfp_tile bfp_top
+json_files = $(shell python3 -c "import json,sys; d=json.load(open('designs/$(1).json')); print(' '.join(d['files']))")
+TILE_RTL := $(call json_files,bfp_tile)
+TOP_RTL := $(if $(wildcard designs/bfp_top.json),$(call json_files,bfp_top))
+
+.PHONY: all ci test longlife hash synth tile-place tile top-place top views signoff clean FORCE
+all: tile
+
+# content stamps: a stage is redone when the content of its inputs changes, not their dates
+# $(call stamp,FILE,INPUTS)
+stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && (cmp -s $(1).new $(1) || mv $(1).new $(1)) && rm -f $(1).new
+
+# long-life set-up
+longlife: $(BUILD)/longlife/bfp_tile.tcl
+$(BUILD)/longlife/inputs.sha: FORCE
+	@$(call stamp,$@,scripts/longlife.tcl)
+$(BUILD)/longlife/bfp_tile.tcl $(BUILD)/longlife/bfp_top.tcl: $(BUILD)/longlife/inputs.sha
+	tclsh scripts/longlife.tcl $(BUILD)/longlife
+
+# hash rows of the RTL package
+hash:
+	python3 model/hash_rows.py
+
+# synthesis
+$(BUILD)/bfp_tile/synth/inputs.sha: FORCE
+	@$(call stamp,$@,designs/bfp_tile.json $(TILE_RTL) constraints/bfp_tile.sdc tools/synth.tcl scripts/longlife.tcl)
+$(BUILD)/bfp_tile/synth/bfp_tile.v: $(BUILD)/bfp_tile/synth/inputs.sha $(BUILD)/longlife/bfp_tile.tcl
+	$(call synthesize,bfp_tile,$(BUILD)/bfp_tile/synth) > $(BUILD)/bfp_tile/synth/synth.log 2>&1 || { tail -20 $(BUILD)/bfp_tile/synth/synth.log; exit 1; }
+synth: $(BUILD)/bfp_tile/synth/bfp_tile.v
+
+# tile layout
+TILE_WORK := $(BUILD)/bfp_tile/flow
+TILE_RESULTS := $(call layout_results,bfp_tile,$(TILE_WORK))
+$(TILE_RESULTS)/1_2_yosys.v: $(BUILD)/bfp_tile/synth/bfp_tile.v
+	$(call layout_inputs,bfp_tile,$(TILE_WORK),$<)
+$(BUILD)/bfp_tile/flow/settings.sha: FORCE
+	@$(call stamp,$@,flow/bfp_tile/*.tcl flow/bfp_tile/config.mk flow/*.tcl constraints/bfp_tile.sdc)
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/1_2_yosys.v $(BUILD)/bfp_tile/flow/settings.sha
+	rm -f $(TILE_RESULTS)/2_*.odb $(TILE_RESULTS)/3_*.odb
+	$(call layout,bfp_tile,$(TILE_WORK),place) > $(TILE_WORK)/place.log 2>&1 || { tail -30 $(TILE_WORK)/place.log; exit 1; }
+tile-place: $(TILE_RESULTS)/3_place.odb
+
+clean:
+	rm -rf $(BUILD)/bfp_tile $(BUILD)/bfp_top $(BUILD)/longlife
+
+# later stages of each level
+TOP_WORK := $(BUILD)/bfp_top/flow
+TOP_RESULTS := $(call layout_results,bfp_top,$(TOP_WORK))
+-include flow/bfp_tile/rules.mk
+-include flow/bfp_top/rules.mk
