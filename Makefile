@@ -56,3 +56,11 @@ TOP_WORK := $(BUILD)/bfp_top/flow
 TOP_RESULTS := $(call layout_results,bfp_top,$(TOP_WORK))
 -include flow/bfp_tile/rules.mk
 -include flow/bfp_top/rules.mk
+
+# placed tile held to the floorplan, scan and routing targets
+TILE_PLAN := MACRO_KEEPOUT_UM=1.0 SUPPLY_PIN_LAYER=M6 PLANNED_TOP_LAYER=M6
+tile-check:
+	$(call layout_script,bfp_tile,$(TILE_WORK),scripts/check_placed.tcl) $(TILE_PLAN) > $(TILE_WORK)/check_placed.log 2>&1 || true
+	grep -E "^(PASS|MISS)|placed checks" $(TILE_WORK)/check_placed.log
+	! grep -qE "^MISS|not found|^Warning: There (is|are)|Error" $(TILE_WORK)/check_placed.log
+	grep -q "placed checks: 0 misses" $(TILE_WORK)/check_placed.log
