@@ -29,3 +29,9 @@ simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
 
 # $(call prove,JOB)
 prove = $(EQUIVALENCE) --config $(1)
+
+# $(call pnr_run,SCRIPT,LOG): a script of our own in the place-and-route tool, outside the flow
+pnr_run = $(PLACE_AND_ROUTE) -exit $(1) > $(2) 2>&1
+
+# $(call signoff_run,CONFIG,OUT,ARGS): the sign-off command with its own output folder
+signoff_run = signoff run $(1) --out $(2) $(3)
