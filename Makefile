@@ -64,3 +64,20 @@ tile-check:
 	grep -E "^(PASS|MISS)|placed checks" $(TILE_WORK)/check_placed.log
 	! grep -qE "^MISS|not found|^Warning: There (is|are)|Error" $(TILE_WORK)/check_placed.log
 	grep -q "placed checks: 0 misses" $(TILE_WORK)/check_placed.log
+
+# placed tile as DEF, for the early sign-off checks
+$(TILE_RESULTS)/3_place.def: $(TILE_RESULTS)/3_place.odb
+	DEF_FROM=$< DEF_TO=$@ $(call pnr_run,flow/write_def.tcl,$(TILE_WORK)/write_def.log)
+
+# equivalence of the placed tile's netlist with the RTL
+tile-prove: $(TILE_RESULTS)/3_place.odb
+	tools/prove.sh bfp_tile $< $(BUILD)/bfp_tile/synth/stages $(BUILD)/bfp_tile/prove
+
+# continuous integration
+SIGNOFF_OUT := $(BUILD)/signoff
+ci-bench-%:
+	$(call signoff_run,signoff/$*.toml,$(SIGNOFF_OUT)/ci_$*_bench,--only lock,design,bench)
+ci-early-bfp_tile: $(TILE_RESULTS)/3_place.def
+	$(call signoff_run,signoff/bfp_tile.toml,$(SIGNOFF_OUT)/ci_bfp_tile_early,--early $<)
+ci: longlife ci-bench-bfp_tile tile-place tile-check tile-prove ci-early-bfp_tile
+	@echo "ci: all checks passed"
