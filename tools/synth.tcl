@@ -98,8 +98,9 @@ foreach macro $macros {
 
 # cells
 # Flip-flops are kept to DFFHQN, whose scan twin SDFH replaces them after the floorplan. Scan cells,
-# clock gates and latches come only from the RTL's own instances.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
+# clock gates and latches come only from the RTL's own instances. Full and half adders are left out
+# so that the hash trees stay XOR2 and XNOR2, because the sum output of FAx1 is slow under load.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* FAx1_ASAP7_75t_* HAxp5*}
 set tie [lindex $flavours 0]
 set_tie_cells -high [list TIEHIx1_ASAP7_75t_$tie H] -low [list TIELOx1_ASAP7_75t_$tie L] -per_port
 
