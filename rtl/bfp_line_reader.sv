@@ -3,6 +3,7 @@ module bfp_line_reader
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   input  logic                        head_valid,
   input  logic [PARTITION_BITS-1:0]   head_partition,
@@ -31,16 +32,16 @@ module bfp_line_reader
   logic [PARTITION_BITS-1:0]   data_partition;
   logic                        data_half;
   logic [1:0]                  data_last;
-  logic                        output_free;
+  logic                        skid_valid;
   logic                        load_line;
   logic                        load_marker;
   logic                        load;
 
-  assign output_free = ~line_valid | line_ready;
-  assign load_line = data_valid & output_free;
-  assign load_marker = marker_request & ~head_valid & ~data_valid & output_free;
+  // the reader moves on against the registered skid state only, never against line_ready
+  assign load_line = data_valid & ~skid_valid;
+  assign load_marker = marker_request & ~head_valid & ~data_valid & ~skid_valid;
   assign load = load_line | load_marker;
-  assign read_enable = head_valid & (~data_valid | output_free);
+  assign read_enable = head_valid & (~data_valid | ~skid_valid);
   assign read_address = {head_partition, head_buffer, second_half};
   assign pop = read_enable & second_half;
   assign marker_sent = load_marker;
@@ -54,7 +55,7 @@ module bfp_line_reader
       if (read_enable) begin
         second_half <= ~second_half;
       end
-      data_valid <= read_enable | (data_valid & ~output_free);
+      data_valid <= read_enable | (data_valid & skid_valid);
     end
   end
 
@@ -84,32 +85,68 @@ module bfp_line_reader
     half_user[USER_SECOND_HALF] = data_half;
   end
 
-  // output register, a plain enable rather than a clock gate because its enable follows line_ready
-  // within the cycle, which a gated clock in the two-state simulation samples late
+  // next beat, a line half or the end marker
+  // The output buffer takes a zero beat from the cycle after reset is asserted on, so that the data
+  // port leaves reset known without rst_n reaching the wide registers.
+  logic [HALF_BITS-1:0]        beat_data;
+  logic [USER_BITS-1:0]        beat_user;
+  logic                        port_clear;
+  logic                        select_counts;
+
+  always_ff @(posedge clk) begin
+    port_clear <= ~rst_n;
+  end
+
+  assign select_counts = load_marker | port_clear;
+  assign beat_data = select_counts ? HALF_BITS'(marker_counts) : half_data;
+  assign beat_user = port_clear ? '0 : load_marker ? USER_BITS'(1 << USER_END_MARKER) : half_user;
+
+  // skid entry, filled when a beat arrives while the port is stalled
+  logic                        skid_clk;
+  logic [HALF_BITS-1:0]        skid_data;
+  logic [USER_BITS-1:0]        skid_user;
+
+  bfp_clock_gate skid_gate (
+    .clk       (clk),
+    .enable    (load),
+    .scan_en   (scan_en),
+    .rst_n     (rst_n),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= beat_data;
+    skid_user <= beat_user;
+  end
+
+  // output register
+  // Its enable follows line_ready within the cycle, so it is a plain enable rather than a clock gate,
+  // which the two-state simulation would sample late. Both arms of the last choice are kept nets, so
+  // that synthesis leaves line_ready on the select of one multiplexer per bit and gives it a plain
+  // buffer tree.
+  logic                                        next_valid;
+  (* keep *) logic [HALF_BITS+USER_BITS-1:0]   next_beat;
+  (* keep *) logic [HALF_BITS+USER_BITS-1:0]   stall_beat;
+
+  assign next_valid = skid_valid | load;
+  assign next_beat = skid_valid ? {skid_user, skid_data} : {beat_user, beat_data};
+  assign stall_beat = line_valid ? {line_user, line_data} : next_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       line_valid <= 1'b0;
-      line_user <= '0;
+      skid_valid <= 1'b0;
     end else begin
-      if (load) begin
-        line_valid <= 1'b1;
-        line_user <= load_marker ? USER_BITS'(1 << USER_END_MARKER) : half_user;
-      end else if (line_ready) begin
-        line_valid <= 1'b0;
-      end
+      line_valid <= line_ready ? next_valid : (line_valid | next_valid);
+      skid_valid <= ~line_ready & line_valid & next_valid;
     end
   end
-
-  // the counters are zero during reset, so the data port leaves reset known
-  logic select_counts;
-
-  assign select_counts = load_marker | ~rst_n;
 
   always_ff @(posedge clk) begin
-    if (load || !rst_n) begin
-      line_data <= select_counts ? HALF_BITS'(marker_counts) : half_data;
-    end
+    {line_user, line_data} <= line_ready ? next_beat : stall_beat;
   end
+
+  no_load_into_full_skid: assert property (@(posedge clk) disable iff (!rst_n)
+    !(load && skid_valid));
 
 endmodule

@@ -30,10 +30,11 @@ module bfp_scatter
   output logic                              idle
 );
 
-  // survivor register
+  // survivor register, with the partition also kept one-hot for the state lookups below
   logic                        held_valid;
   logic [TUPLE_BITS-1:0]       held_tuple;
   logic [PARTITION_BITS-1:0]   held_partition;
+  logic [PARTITIONS-1:0]       held_select;
   logic                        held_clk;
   logic                        load;
 
@@ -58,32 +59,54 @@ module bfp_scatter
   always_ff @(posedge held_clk) begin
     held_tuple <= survivor_tuple;
     held_partition <= survivor_partition;
+    held_select <= PARTITIONS'(1) << survivor_partition;
   end
 
   // per partition: current buffer, tuples in it, buffers queued for output
   logic [PARTITIONS-1:0]        current;
   logic [PARTITIONS-1:0][1:0]   fill;
   logic [PARTITIONS-1:0][1:0]   busy;
+  logic [PARTITIONS-1:0]        current_busy;
 
   logic       held_current;
   logic [1:0] held_fill;
+  logic       held_busy;
   logic       accept;
   logic       line_full;
   logic       flush_current;
   logic [1:0] flush_fill;
   logic       flush_push;
 
-  assign held_current = current[held_partition];
-  assign held_fill = fill[held_partition];
-  assign accept = held_valid & ~busy[held_partition][held_current];
+  // and-or lookups on the one-hot partition
+  always_comb begin
+    held_current = 1'b0;
+    held_fill = '0;
+    held_busy = 1'b0;
+    for (int q = 0; q < PARTITIONS; q++) begin
+      current_busy[q] = busy[q][current[q]];
+      held_current = held_current | (held_select[q] & current[q]);
+      held_fill = held_fill | ({2{held_select[q]}} & fill[q]);
+      held_busy = held_busy | (held_select[q] & current_busy[q]);
+    end
+  end
+
+  assign accept = held_valid & ~held_busy;
   assign line_full = accept & (held_fill == 2'd3);
   assign survivor_ready = ~held_valid | accept;
-  assign survivor_written = accept;
   assign idle = ~held_valid;
+
+  // the flush visits one partition per cycle, each tested in parallel
+  logic [PARTITIONS-1:0] flush_hit;
+
+  always_comb begin
+    for (int q = 0; q < PARTITIONS; q++) begin
+      flush_hit[q] = flush_valid & (flush_partition == PARTITION_BITS'(q)) & (fill[q] != 2'd0);
+    end
+  end
 
   assign flush_current = current[flush_partition];
   assign flush_fill = fill[flush_partition];
-  assign flush_push = flush_valid & (flush_fill != 2'd0);
+  assign flush_push = |flush_hit;
 
   // tuple slot s goes to half s[1], side s[0]
   assign write_enable = {{2{accept & held_fill[0]}}, {2{accept & ~held_fill[0]}}};
@@ -91,10 +114,23 @@ module bfp_scatter
   assign write_data = {held_tuple, held_tuple};
 
   // line queue entry: last slot of a full line, or of a partial line at a flush
-  assign push_valid = line_full | flush_push;
-  assign push_partition = line_full ? held_partition : flush_partition;
-  assign push_buffer = line_full ? held_current : flush_current;
-  assign push_last = line_full ? 2'd3 : flush_fill - 2'd1;
+  // The entry is registered on its way to the line queue, which takes the partition lookup off the
+  // queue's pointers. Its buffer is busy from the accept on, so nothing can overtake it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_valid <= 1'b0;
+      survivor_written <= 1'b0;
+    end else begin
+      push_valid <= line_full | flush_push;
+      survivor_written <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_partition <= line_full ? held_partition : flush_partition;
+    push_buffer <= line_full ? held_current : flush_current;
+    push_last <= line_full ? 2'd3 : flush_fill - 2'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,8 +139,8 @@ module bfp_scatter
       busy <= '0;
     end else begin
       for (int q = 0; q < PARTITIONS; q++) begin
-        if (accept && held_partition == PARTITION_BITS'(q)) begin
-          if (line_full) begin
+        if (accept && held_select[q]) begin
+          if (held_fill == 2'd3) begin
             busy[q][current[q]] <= 1'b1;
             current[q] <= ~current[q];
             fill[q] <= 2'd0;
@@ -112,7 +148,7 @@ module bfp_scatter
             fill[q] <= fill[q] + 2'd1;
           end
         end
-        if (flush_push && flush_partition == PARTITION_BITS'(q)) begin
+        if (flush_hit[q]) begin
           busy[q][current[q]] <= 1'b1;
           current[q] <= ~current[q];
           fill[q] <= 2'd0;

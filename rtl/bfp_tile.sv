@@ -24,37 +24,33 @@ module bfp_tile #(
   // chains are stitched after placement
   assign scan_out = '0;
 
-  // input queue
-  logic                  offer_valid;
-  logic [1:0]            offer_kind;
-  logic [TUPLE_BITS-1:0] offer_data;
-  logic                  take;
-  logic                  input_valid;
-  logic                  queue_empty;
+  // input register, hash and queue
+  logic                              offer_valid;
+  logic [1:0]                        offer_kind;
+  logic [3:0]                        offer_opcode;
+  logic [TUPLE_BITS-1:0]             offer_data;
+  logic [PROBES-1:0][INDEX_BITS-1:0] offer_index;
+  logic [PARTITION_BITS-1:0]         offer_partition;
+  logic                              take;
+  logic                              input_valid;
+  logic                              queue_empty;
 
   bfp_input_queue input_queue (
-    .clk         (core_clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .in_valid    (in_valid),
-    .in_kind     (in_kind),
-    .in_data     (in_data),
-    .offer_valid (offer_valid),
-    .offer_kind  (offer_kind),
-    .offer_data  (offer_data),
-    .take        (take),
-    .input_valid (input_valid),
-    .empty       (queue_empty)
-  );
-
-  // hash
-  logic [PROBES-1:0][INDEX_BITS-1:0] index;
-  logic [PARTITION_BITS-1:0]         partition;
-
-  bfp_hash hash (
-    .key       (offer_data[KEY_BITS-1:0]),
-    .index     (index),
-    .partition (partition)
+    .clk             (core_clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .in_valid        (in_valid),
+    .in_kind         (in_kind),
+    .in_data         (in_data),
+    .offer_valid     (offer_valid),
+    .offer_kind      (offer_kind),
+    .offer_opcode    (offer_opcode),
+    .offer_data      (offer_data),
+    .offer_index     (offer_index),
+    .offer_partition (offer_partition),
+    .take            (take),
+    .input_valid     (input_valid),
+    .empty           (queue_empty)
   );
 
   // control
@@ -76,7 +72,7 @@ module bfp_tile #(
     .rst_n            (rst_n),
     .offer_valid      (offer_valid),
     .offer_kind       (offer_kind),
-    .offer_opcode     (offer_data[3:0]),
+    .offer_opcode     (offer_opcode),
     .take             (take),
     .insert_valid     (insert_valid),
     .insert_ready     (insert_ready),
@@ -114,8 +110,8 @@ module bfp_tile #(
     .insert_valid       (insert_valid),
     .insert_build       (offer_kind == KIND_BUILD),
     .insert_tuple       (offer_data),
-    .insert_index       (index),
-    .insert_partition   (partition),
+    .insert_index       (offer_index),
+    .insert_partition   (offer_partition),
     .insert_ready       (insert_ready),
     .bank_blocked       (bank_blocked),
     .grant_valid        (grant_valid),
@@ -239,11 +235,17 @@ module bfp_tile #(
   end
 
   // line output
+  // The end marker waits for the registered push of the last partial line, which the line queue
+  // does not show yet.
   logic reader_idle;
+  logic marker_ready;
+
+  assign marker_ready = marker_request & ~push_valid;
 
   bfp_line_reader reader (
     .clk            (core_clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .head_valid     (head_valid),
     .head_partition (head_partition),
     .head_buffer    (head_buffer),
@@ -252,7 +254,7 @@ module bfp_tile #(
     .read_enable    (read_enable),
     .read_address   (read_address),
     .read_data      (read_data),
-    .marker_request (marker_request),
+    .marker_request (marker_ready),
     .marker_counts  (marker_counts),
     .marker_sent    (marker_sent),
     .idle           (reader_idle),

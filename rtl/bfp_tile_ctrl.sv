@@ -110,16 +110,36 @@ module bfp_tile_ctrl
   end
 
   // batch counters for the end marker
+  // Each counter counts a registered event, and its upper half takes a registered carry, which keeps
+  // both off the take path. The marker reads them at least 16 cycles after the last event.
+  localparam int HALF_COUNT = COUNT_BITS / 2;
+
+  logic probe_taken;
+  logic survivor_carry;
+  logic probe_carry;
+
   always_ff @(posedge clk) begin
     if (!rst_n || marker_sent) begin
       survivors <= '0;
       probes <= '0;
+      probe_taken <= 1'b0;
+      survivor_carry <= 1'b0;
+      probe_carry <= 1'b0;
     end else begin
+      probe_taken <= tuple_take && offer_kind == KIND_PROBE;
+      survivor_carry <= survivor_written && &survivors[HALF_COUNT-1:0];
+      probe_carry <= probe_taken && &probes[HALF_COUNT-1:0];
       if (survivor_written) begin
-        survivors <= survivors + 1'b1;
+        survivors[HALF_COUNT-1:0] <= survivors[HALF_COUNT-1:0] + 1'b1;
       end
-      if (tuple_take && offer_kind == KIND_PROBE) begin
-        probes <= probes + 1'b1;
+      if (survivor_carry) begin
+        survivors[COUNT_BITS-1:HALF_COUNT] <= survivors[COUNT_BITS-1:HALF_COUNT] + 1'b1;
+      end
+      if (probe_taken) begin
+        probes[HALF_COUNT-1:0] <= probes[HALF_COUNT-1:0] + 1'b1;
+      end
+      if (probe_carry) begin
+        probes[COUNT_BITS-1:HALF_COUNT] <= probes[COUNT_BITS-1:HALF_COUNT] + 1'b1;
       end
     end
   end
@@ -135,6 +155,8 @@ module bfp_tile_ctrl
 
   one_credit_source: assert property (@(posedge clk) disable iff (!rst_n)
     !(take && state == STATE_CREDIT));
+  counts_settled_at_marker: assert property (@(posedge clk) disable iff (!rst_n)
+    !(marker_sent && (probe_taken || survivor_carry || probe_carry)));
   control_when_drained: assert property (@(posedge clk) disable iff (!rst_n)
     !(state != STATE_IDLE && !drained));
 
