@@ -17,7 +17,9 @@ layout = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk WORK
 	OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(TOOL_THREADS) \
 	-o $(abspath $(call layout_results,$(1),$(2)))/1_2_yosys.v \
 	-o $(abspath $(call layout_results,$(1),$(2)))/1_2_yosys.sdc $(3)
+# The flow's own import of the netlist (1_synth) goes with them, because -o keeps it from being redone.
 layout_inputs = mkdir -p $(call layout_results,$(1),$(2)) && \
+	rm -f $(call layout_results,$(1),$(2))/1_synth.odb $(call layout_results,$(1),$(2))/1_synth.sdc && \
 	cp $(3) $(call layout_results,$(1),$(2))/1_2_yosys.v && \
 	cp constraints/$(1).sdc $(call layout_results,$(1),$(2))/1_2_yosys.sdc
 
@@ -26,6 +28,9 @@ layout_script = $(call layout,$(1),$(2),run) RUN_SCRIPT=$(abspath $(3))
 
 # $(call simulate,FILE_LIST,TOP,SEED)
 simulate = $(SIMULATOR) sim -f $(1) --top $(2) --seed $(3)
+
+# $(call simulate_gates,FILE_LIST,TOP,SEED): a netlist with the kit's cell models, timing checks and path delays off
+simulate_gates = $(SIMULATOR) sim -nospecify --timescale 1ns/1ps --threads $(TOOL_THREADS) -f $(1) --top $(2) --seed $(3)
 
 # $(call prove,JOB)
 prove = $(EQUIVALENCE) --config $(1)
