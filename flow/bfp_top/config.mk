@@ -1,0 +1,58 @@
+export DESIGN_NAME = bfp_top
+export DESIGN_NICKNAME = bfp_top
+export PLATFORM = asap7
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+export NUM_CORES ?= 4
+
+# libraries
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# tile views
+# A placement-stage abstract can stand in for the routed tile's views: pass its folder as TILE_VIEWS.
+export TILE_VIEWS ?= $(PROJECT_ROOT)/build/bfp_tile/views
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/bfp_tile.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(TILE_VIEWS)/bfp_tile_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(TILE_VIEWS)/bfp_tile_fast.lib)
+export ADDITIONAL_LIBS = $(wildcard $(TILE_VIEWS)/bfp_tile_slow.lib)
+
+# constraints
+export SDC_FILE = $(PROJECT_ROOT)/constraints/bfp_top.sdc
+export LONGLIFE_TCL = $(PROJECT_ROOT)/build/longlife/bfp_top.tcl
+
+# wire estimates
+export LAYER_PARASITICS_FILE = $(DESIGN_DIR)/wire_rc.tcl
+
+# floorplan
+export TOP_MARGIN = 10
+export TILE_CHANNEL = 12
+export SPINE_TRACK_SHARE = 45
+export PIN_TRACK_SHARE = 45
+export REGION_DENSITY = 25
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/tiles.tcl
+export TAPCELL_TCL = $(DESIGN_DIR)/taps.tcl
+export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M2
+
+# placement
+export SCAN_CHAINS = core_clk 32 4 fabric_clk 36 2
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_chains.tcl
+export PLACE_DENSITY = 0.45
+export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# global route
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_rc.tcl

@@ -1,0 +1,83 @@
+# top synthesis, placement and global route, with the tile as a hardened block
+.PHONY: top-synth top-tile-abstract top-place top-groute
+
+# The design file lists the RTL; a plain file list can stand in for it (TOP_SOURCES=FILE).
+TOP_SOURCES ?= designs/bfp_top.json
+top_source_files = $(if $(filter %.json,$(TOP_SOURCES)),$(TOP_RTL),$(shell cat $(TOP_SOURCES)))
+
+# The routed tile's views, or a placement-stage abstract (TOP_TILE_VIEWS=$(TOP_ABSTRACT)).
+TOP_TILE_VIEWS ?= $(BUILD)/bfp_tile/views
+TOP_ABSTRACT := $(BUILD)/bfp_top/tile_abstract
+top_tile_views = $(TOP_TILE_VIEWS)/bfp_tile.lef $(wildcard $(TOP_TILE_VIEWS)/bfp_tile_*.lib)
+
+TOP_REPORTS := $(subst /results/,/reports/,$(TOP_RESULTS))
+TOP_LONGLIFE := $(BUILD)/longlife/bfp_top.tcl
+TOP_FLOW_FILES := flow/bfp_top/*.tcl flow/bfp_top/config.mk flow/*.tcl constraints/bfp_top.sdc $(TOP_LONGLIFE)
+
+# west pins: highest use of M4 and M6 over the west 30 um, in percent
+TOP_WEST_USE_LIMIT := 80
+
+# $(call top_step,TARGETS,LOG) and $(call top_script,SCRIPT,LOG): flow steps and own scripts of the top
+# The flow gets its work folder as an absolute path, which its own targets then match.
+top_step = $(call layout,bfp_top,$(abspath $(TOP_WORK)),$(1)) TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) \
+	> $(TOP_WORK)/$(2).log 2>&1 || { tail -30 $(TOP_WORK)/$(2).log; exit 1; }
+top_script = $(call layout_script,bfp_top,$(abspath $(TOP_WORK)),$(1)) TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) \
+	> $(TOP_WORK)/$(2).log 2>&1 || { tail -30 $(TOP_WORK)/$(2).log; exit 1; }
+
+# synthesis, timed with the tile's slow view where there is one
+$(BUILD)/bfp_top/synth/inputs.sha: FORCE
+	@$(call stamp,$@,$(TOP_SOURCES) $(top_source_files) constraints/bfp_top.sdc tools/synth.tcl scripts/longlife.tcl \
+		$(wildcard $(TOP_TILE_VIEWS)/bfp_tile_slow.lib))
+$(BUILD)/bfp_top/synth/bfp_top.v: $(BUILD)/bfp_top/synth/inputs.sha $(TOP_LONGLIFE)
+	SYNTH_BLOCK_LIBS="$(abspath $(wildcard $(TOP_TILE_VIEWS)/bfp_tile_slow.lib))" \
+		$(call synthesize,bfp_top,$(BUILD)/bfp_top/synth,$(TOP_SOURCES)) > $(BUILD)/bfp_top/synth/synth.log 2>&1 \
+		|| { tail -20 $(BUILD)/bfp_top/synth/synth.log; exit 1; }
+top-synth: $(BUILD)/bfp_top/synth/bfp_top.v
+
+# abstract of the placed tile, a LEF and a slow and a fast view, each corner in a session of its own
+$(TOP_ABSTRACT)/bfp_tile.lef: $(TILE_RESULTS)/3_place.odb constraints/bfp_tile.sdc
+	rm -rf $(TOP_ABSTRACT)
+	mkdir -p $(TOP_ABSTRACT)/results/asap7/bfp_tile/base
+	cp $< $(TOP_ABSTRACT)/results/asap7/bfp_tile/base/3_place.odb
+	cp constraints/bfp_tile.sdc $(TOP_ABSTRACT)/results/asap7/bfp_tile/base/3_place.sdc
+	for corner in slow:WC fast:BC; do \
+		TIMING_VIEWS=1 $(call layout,bfp_tile,$(abspath $(TOP_ABSTRACT)),do-generate_abstract) ABSTRACT_SOURCE=3_place \
+			CORNERS=$${corner%:*} CORNER=$${corner#*:} > $(TOP_ABSTRACT)/abstract_$${corner%:*}.log 2>&1 \
+			|| { tail -20 $(TOP_ABSTRACT)/abstract_$${corner%:*}.log; exit 1; }; \
+		mv $(TOP_ABSTRACT)/results/asap7/bfp_tile/base/bfp_tile_$${corner%:*}.lib $(TOP_ABSTRACT)/; \
+	done
+	mv $(TOP_ABSTRACT)/results/asap7/bfp_tile/base/bfp_tile.lef $@
+top-tile-abstract: $(TOP_ABSTRACT)/bfp_tile.lef
+
+# floorplan and placement, with the placed timing and a picture
+$(TOP_RESULTS)/1_2_yosys.v: $(BUILD)/bfp_top/synth/bfp_top.v
+	$(call layout_inputs,bfp_top,$(TOP_WORK),$<)
+$(TOP_WORK)/settings.sha: FORCE
+	@$(call stamp,$@,$(TOP_FLOW_FILES) $(top_tile_views))
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/settings.sha
+	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
+	$(call top_step,place,place)
+	$(call top_script,flow/report_place.tcl,place_report)
+	head -4 $(TOP_REPORTS)/placed_summary.rpt
+	tail -1 $(TOP_REPORTS)/placed_summary.rpt
+TOP_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef) $(abspath $(TOP_TILE_VIEWS))/bfp_tile.lef
+$(BUILD)/bfp_top/bfp_top_placed.png: $(TOP_RESULTS)/3_place.odb flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(TOP_RESULTS)/3_place.def LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_IMAGE=$@ \
+		openroad -exit -no_splash flow/layout_image.tcl > $(TOP_WORK)/image.log 2>&1 || { tail -20 $(TOP_WORK)/image.log; exit 1; }
+	test -s $@
+top-place: $(TOP_RESULTS)/3_place.odb $(BUILD)/bfp_top/bfp_top_placed.png
+
+# global route over the tile abstracts, held to no overflow and to the use of M4 and M6 at the west pins
+$(TOP_REPORTS)/groute_summary.rpt: $(TOP_RESULTS)/3_place.odb
+	rm -f $@ $(TOP_REPORTS)/groute_layers.rpt
+	$(call top_script,flow/bfp_top/groute.tcl,groute)
+	awk '/Final congestion report/ { on = 1 } on { print } on && /^Total/ { exit }' $(TOP_WORK)/groute.log \
+		> $(TOP_REPORTS)/groute_layers.rpt
+	cat $(TOP_REPORTS)/groute_layers.rpt $@
+	awk '/^Total/ { found = 1; overflow = $$NF } END { exit !(found && overflow == 0) }' $(TOP_REPORTS)/groute_layers.rpt \
+		|| { echo "global route of the top overflows, or left no congestion table"; mv $@ $@.failed; exit 1; }
+	awk '$$1 ~ /^M[46]$$/ && ($$2 == "pin" || $$2 == "spine") { found++; use = $$NF; sub("%", "", use); \
+		if (use + 0 > $(TOP_WEST_USE_LIMIT)) high++ } END { exit !(found == 4 && !high) }' $@ \
+		|| { echo "M4 or M6 over the west pins above $(TOP_WEST_USE_LIMIT)%, or not reported"; mv $@ $@.failed; exit 1; }
+top-groute: $(TOP_REPORTS)/groute_summary.rpt

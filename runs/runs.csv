@@ -1,0 +1,40 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,notes
+tile_01a,bfp_tile,global route,5.1,0.0,,0,,,cf513d1,macro clock buffers copied at the macros; clock slew up to 109 ps
+tile_01b,bfp_tile,global route,,,,0,,,cf513d1,macro clock buffers sized up; trunk slew up to 67 ps
+tile_01c,bfp_tile,global route,19.2,0.0,5.0,0,,3430,cf513d1,one buffer per macro clock pin beside the last stage; no clock slew violation
+tile_02,bfp_tile,detailed route,,,,0,5,3430,cf513d1,back-to-back macros 0.02 um apart; 440 markers among cells uncounted
+tile_03,bfp_tile,detailed route,2.3,0.0,8.2,0,0,3433,cf513d1,ten-site gap between macros and 45% growth; utilization 51.2%
+tile_05a,bfp_tile,detailed route,28.4,0.0,-8.4,0,0,3409,cf513d1,setup margin 20 ps; hold missed from line_ready
+tile_05b,bfp_tile,detailed route,29.9,0.0,-14.4,0,0,3419,cf513d1,setup margin 10 ps and slew aim 25 ps; hold missed from line_ready
+tile_06,bfp_tile,detailed route,16.2,0.0,9.2,0,0,3439,cf513d1,clock slew aim 25 ps
+tile_07,bfp_tile,detailed route,25.2,0.0,3.0,0,0,3391,cf513d1,input buffer put back on line_ready
+tile_07b,bfp_tile,detailed route,14.2,0.0,2.4,0,0,3423,cf513d1,hold margin 15 ps; not kept
+tile_08,bfp_tile,detailed route,,,,0,0,,cf513d1,trunk nets held to M5-M6 by name; trunk report passes
+tile_09a,bfp_tile,detailed route,39.0,0.0,9.4,6,0,4772,6665b29,window of 12 keys; macro clock buffers beside the leaf; clock pin slew 46.2 ps
+tile_09b,bfp_tile,detailed route,23.3,0.0,9.8,1,0,4773,6665b29,macro clock buffers at the macro pins; clock pin slew 25.3 ps
+tile_10a,bfp_tile,global route,21.4,0.0,,1,,4773,6665b29,stopped by the global route gate; 1 track over the adjusted capacity on M6
+tile_10b,bfp_tile,global route,31.6,0.0,10.0,0,,4765,6665b29,M5 and M6 keep a tenth of their tracks back
+top_01a,bfp_top,placement,-1175.8,-4631387.7,3.5,,,7562.5,58e543d,committed constraints; scan_en timed from both clocks
+top_01b,bfp_top,placement,-615.7,-128945.4,3.4,,,,58e543d,scan_en false paths across the clocks in a build-folder copy of the constraints
+top_02,bfp_top,global route,,,,327,,7298.9,58e543d,M4 to M7 wire estimate and scan ports in the channels; placed WNS -208.2 ps; overflow at the east edge
+top_03b,bfp_top,global route,-171.0,-12189.3,3.9,234,,7347.8,58e543d,east pins on the west span and regions at 25%
+top_03c,bfp_top,global route,-190.4,-11665.3,,116,,7368.1,58e543d,placement density 0.42
+top_03d,bfp_top,global route,-357.2,-24028.0,3.9,81,,,58e543d,strips for port buffers along the side edges; east edge clear
+top_04b,bfp_top,global route,-325.0,-22605.9,,21,,7388.7,58e543d,routability target 0.9
+top_04c,bfp_top,global route,-294.3,-23478.2,,2,,7461.7,58e543d,density 0.45 and routability target 0.85
+top_04d,bfp_top,global route,-403.7,-23455.2,,0,,7521.3,58e543d,routability target 0.8
+top_04e,bfp_top,global route,-214.3,-50811.2,3.4,15,,7352.4,58e543d,committed RTL and a tile abstract of 122.1 x 164.7 um
+top_04f,bfp_top,global route,-261.7,-32989.3,,0,,7509.3,58e543d,routability target 0.7
+top_04g,bfp_top,global route,-1225.9,-4315709.4,,1,,,58e543d,committed constraints through the make rules; spine 86.7 um
+top_04h,bfp_top,global route,-251.2,-12916.5,3.2,0,,,58e543d,spine at 45% of the tracks: 96.1 um; die 543.7 x 445.5 um
+top_04i,bfp_top,global route,-1394.5,-4855238.5,3.3,0,,,58e543d,as top_04h with the committed constraints
+top_05a,bfp_top,global route,-231.3,-29422.2,,0,,,58e543d,reset synchronizers in the middle of the spine
+top_05b,bfp_top,global route,-232.2,-42552.9,,36,,,58e543d,gates that feed a region join it; lane multiplexers drawn into the stages; not kept
+top_05c,bfp_top,global route,-270.3,-8520.5,,0,,,58e543d,staging regions take their registers alone
+top_05d,bfp_top,global route,-304.1,-38791.2,3.2,0,,,58e543d,chains end beside their scan ports
+top_06a,bfp_top,global route,-1146.8,-3508077,3.3,0,,7727.7,58e543d,committed flow and constraints with the placed tile abstract
+top_06b,bfp_top,global route,-261.9,-13483.8,3.3,0,,7789.2,58e543d,scan_en false paths with the routed tile views at window depth 8
+tile_11,bfp_tile,final,35.5,0.0,10.0,0,0,4765,6665b29,routed tile for the top; sign-off setup 42.0 ps and hold 9.7 ps; utilization 50.57%
+tile_04,bfp_tile,clock trunk report,,,,0,0,,cf513d1,pin access reach 1 um failed on a 0.43 um drop to a clock gate; reach set to 3 um
+top_06c,bfp_top,global route,-1233.3,-4087379.3,3.4,0,,7942.1,58e543d,committed flow and constraints with the routed tile views at window depth 10; die 578.2 x 468.7 um
+top_06d,bfp_top,global route,-268.9,-23923.0,3.3,0,,7985.4,58e543d,as top_06c with the scan_en false paths
