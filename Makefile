@@ -79,5 +79,7 @@ ci-bench-%:
 	$(call signoff_run,signoff/$*.toml,$(SIGNOFF_OUT)/ci_$*_bench,--only lock,design,bench)
 ci-early-bfp_tile: $(TILE_RESULTS)/3_place.def
 	$(call signoff_run,signoff/bfp_tile.toml,$(SIGNOFF_OUT)/ci_bfp_tile_early,--early $<)
-ci: longlife ci-bench-bfp_tile tile-place tile-check tile-prove ci-early-bfp_tile
+ci-early-bfp_top: $(BUILD)/bfp_top/synth/bfp_top.v
+	$(call signoff_run,signoff/bfp_top.toml,$(SIGNOFF_OUT)/ci_bfp_top_early,--early $<)
+ci: longlife ci-bench-bfp_tile ci-bench-bfp_top tile-place tile-check tile-prove ci-early-bfp_tile ci-early-bfp_top
 	@echo "ci: all checks passed"

@@ -101,7 +101,11 @@ set_input_delay {*}$fabric_outside -max $scan_enable_budget -add_delay [get_port
 set_input_delay {*}$fabric_outside -min 0 -add_delay [get_ports scan_en]
 
 # scan_en carries an input delay on each clock for that clock's own registers. The two clocks are
-# asynchronous, so a path from one clock's reference through scan_en to the other's registers is false.
-set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
-# as above, for the fabric registers against the core clock's reference
-set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+# asynchronous, so in the flow, which leaves scan_en free, a path from one clock's reference through
+# scan_en to the other's registers is false. Sign-off holds scan_en by case analysis, so no such path.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    # fabric reference of scan_en against the core registers
+    set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+    # core reference of scan_en against the fabric registers
+    set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+}
