@@ -34,7 +34,9 @@ top_05c,bfp_top,global route,-270.3,-8520.5,,0,,,58e543d,staging regions take th
 top_05d,bfp_top,global route,-304.1,-38791.2,3.2,0,,,58e543d,chains end beside their scan ports
 top_06a,bfp_top,global route,-1146.8,-3508077,3.3,0,,7727.7,58e543d,committed flow and constraints with the placed tile abstract
 top_06b,bfp_top,global route,-261.9,-13483.8,3.3,0,,7789.2,58e543d,scan_en false paths with the routed tile views at window depth 8
-tile_11,bfp_tile,final,35.5,0.0,10.0,0,0,4765,6665b29,routed tile for the top; sign-off setup 42.0 ps and hold 9.7 ps; utilization 50.57%
 tile_04,bfp_tile,clock trunk report,,,,0,0,,cf513d1,pin access reach 1 um failed on a 0.43 um drop to a clock gate; reach set to 3 um
 top_06c,bfp_top,global route,-1233.3,-4087379.3,3.4,0,,7942.1,58e543d,committed flow and constraints with the routed tile views at window depth 10; die 578.2 x 468.7 um
 top_06d,bfp_top,global route,-268.9,-23923.0,3.3,0,,7985.4,58e543d,as top_06c with the scan_en false paths
+tile_11a,bfp_tile,final,35.5,0.0,10.0,0,0,4765,6665b29,window of 12 keys; sign-off setup 42.0 ps and hold 9.7 ps; utilization 50.57%
+tile_11b,bfp_tile,final,38.5,0.0,10.2,0,0,4365,58e543d,window of 10 keys; sign-off setup 44.2 ps and hold 9.8 ps; utilization 50.55%
+tile_12,bfp_tile,placement,,,,,,,58e543d,placement had started from the netlist imported before; the import is now removed with each new netlist

@@ -13,9 +13,11 @@ export ADDITIONAL_LEFS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(ma
 export ADDITIONAL_LIBS = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# the platform list sets DFFHQx4 free, which has no scan twin
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# the platform list sets DFFHQx4 free, which has no scan twin, and full and half adders stay out of
+# the hash trees
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1_ASAP7_75t_* HAxp5*
 
 # constraints
 export SDC_FILE = $(PROJECT_ROOT)/constraints/bfp_tile.sdc
@@ -23,7 +25,7 @@ export LONGLIFE_TCL = $(PROJECT_ROOT)/build/longlife/bfp_tile.tcl
 
 # floorplan
 export TILE_UTILIZATION = 52
-export TILE_GROWTH = 30
+export TILE_GROWTH = 45
 export TILE_ASPECT = 1.355
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
@@ -43,3 +45,21 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_chains.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree
+# The tree is built without timing repair, which follows in the hook once the port budgets count
+# from the built tree.
+export TILE_CONSTRAINTS = $(SDC_FILE)
+export PRE_CTS_TCL = $(DESIGN_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_SLEW_AIM = 25
+export CTS_ARGS = -max_skew 30 -max_slew $(CLOCK_SLEW_AIM)
+export HOLD_SLACK_MARGIN = 10
+
+# global route
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+
+# layout stream
+# Neither macro has a layout of its own in the kit, so both stay empty cells in the stream.
+export GDS_ALLOW_EMPTY = fake.*

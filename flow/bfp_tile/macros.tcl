@@ -55,8 +55,11 @@ set band [expr {$north_row - $south_row - $bank_height}]
 if {$channel < 20.0 || $band < 30.0} {
     error [format "macros.tcl: channels of %.1f um and a central band of %.1f um are too small" $channel $band]
 }
-set columns [list $core_left [expr {$core_left + $bank_width + $channel}] \
-    [expr {$core_left + 2 * $bank_width + $channel}] [expr {$core_right - $bank_width}]]
+# Back-to-back macros keep a gap of ten sites, because their edge obstructions would otherwise stand a
+# fraction of a site apart and break the spacing rule.
+set back_gap 0.540
+set columns [list $core_left [expr {$core_left + $bank_width + $channel - $back_gap / 2}] \
+    [expr {$core_left + 2 * $bank_width + $channel + $back_gap / 2}] [expr {$core_right - $bank_width}]]
 foreach inst [lrange $banks 0 3] x $columns orientation {MY R0 MY R0} {
     place $inst $x $south_row $orientation
 }
@@ -68,8 +71,8 @@ foreach inst [lrange $banks 4 7] x $columns orientation {R180 MX R180 MX} {
 set line_channel 20.0
 set line_row [expr {$core_bottom + $line_band}]
 set east [expr {$core_right - $line_width}]
-set columns [list [expr {$east - 3 * $line_width - 2 * $line_channel}] [expr {$east - 2 * $line_width - $line_channel}] \
-    [expr {$east - $line_width - $line_channel}] $east]
+set columns [list [expr {$east - 3 * $line_width - 2 * $line_channel - $back_gap}] \
+    [expr {$east - 2 * $line_width - $line_channel - $back_gap}] [expr {$east - $line_width - $line_channel}] $east]
 foreach inst $line_rams x $columns orientation {MY R0 MY R0} {
     place $inst $x $line_row $orientation
 }
