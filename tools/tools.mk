@@ -17,11 +17,14 @@ layout = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk WORK
 	OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(TOOL_THREADS) \
 	-o $(abspath $(call layout_results,$(1),$(2)))/1_2_yosys.v \
 	-o $(abspath $(call layout_results,$(1),$(2)))/1_2_yosys.sdc $(3)
-# The flow's own import of the netlist (1_synth) goes with them, because -o keeps it from being redone.
+# The netlist and constraints are copied only when their content changed, so that the flow, which
+# goes by dates, redoes nothing for an identical netlist; its own import (1_synth) goes with a new one.
 layout_inputs = mkdir -p $(call layout_results,$(1),$(2)) && \
-	rm -f $(call layout_results,$(1),$(2))/1_synth.odb $(call layout_results,$(1),$(2))/1_synth.sdc && \
-	cp $(3) $(call layout_results,$(1),$(2))/1_2_yosys.v && \
-	cp constraints/$(1).sdc $(call layout_results,$(1),$(2))/1_2_yosys.sdc
+	if ! cmp -s $(3) $(call layout_results,$(1),$(2))/1_2_yosys.v; then \
+		rm -f $(call layout_results,$(1),$(2))/1_synth.odb $(call layout_results,$(1),$(2))/1_synth.sdc; \
+		cp $(3) $(call layout_results,$(1),$(2))/1_2_yosys.v; fi && \
+	if ! cmp -s constraints/$(1).sdc $(call layout_results,$(1),$(2))/1_2_yosys.sdc; then \
+		cp constraints/$(1).sdc $(call layout_results,$(1),$(2))/1_2_yosys.sdc; fi
 
 # $(call layout_script,LEVEL,WORK,SCRIPT): a script of our own in the flow's setting
 layout_script = $(call layout,$(1),$(2),run) RUN_SCRIPT=$(abspath $(3))
@@ -37,6 +40,9 @@ prove = $(EQUIVALENCE) --config $(1)
 
 # $(call pnr_run,SCRIPT,LOG): a script of our own in the place-and-route tool, outside the flow
 pnr_run = $(PLACE_AND_ROUTE) -exit $(1) > $(2) 2>&1
+
+# $(call timing_run,SCRIPT,LOG): a timing script of our own in OpenSTA
+timing_run = sta -no_splash -exit $(1) > $(2) 2>&1
 
 # $(call signoff_run,CONFIG,OUT,ARGS): the sign-off command with its own output folder
 signoff_run = signoff run $(1) --out $(2) $(3)
