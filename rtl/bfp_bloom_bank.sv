@@ -65,7 +65,7 @@ module bfp_bloom_bank
     .read_data  (read_data)
   );
 
-  clear_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  clear_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(clear_active && (grant_valid || write_back)));
 
 endmodule

@@ -164,9 +164,9 @@ module bfp_input_queue
   assign offer_opcode = control_entry[3:0];
   assign offer_valid = control_occupied | input_valid;
 
-  occupied_matches_count: assert property (@(posedge clk) disable iff (!rst_n)
+  occupied_matches_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     occupied == (count != '0) && control_occupied == occupied && control_select == read_select);
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push && !pop && count == OCCUPANCY_BITS'(DEPTH)));
 
 endmodule

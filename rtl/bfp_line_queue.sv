@@ -55,9 +55,9 @@ module bfp_line_queue
   assign head_valid = (count != '0);
   assign {head_partition, head_buffer, head_last} = entry[read_pointer];
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push_valid && !pop && count == OCCUPANCY_BITS'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (!rst_n)
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pop && !head_valid));
 
 endmodule

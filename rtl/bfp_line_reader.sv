@@ -146,7 +146,7 @@ module bfp_line_reader
     {line_user, line_data} <= line_ready ? next_beat : stall_beat;
   end
 
-  no_load_into_full_skid: assert property (@(posedge clk) disable iff (!rst_n)
+  no_load_into_full_skid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(load && skid_valid));
 
 endmodule

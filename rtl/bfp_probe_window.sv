@@ -243,17 +243,17 @@ module bfp_probe_window
 
   // invariants
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    one_grant_per_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    one_grant_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (grant[b] & (grant[b] - 1'b1)) == '0);
-    grant_when_requested: assert property (@(posedge clk) disable iff (!rst_n)
+    grant_when_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       grant_valid[b] == |grant[b]);
-    no_grant_in_write_back: assert property (@(posedge clk) disable iff (!rst_n)
+    no_grant_in_write_back: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(bank_blocked[b] && grant_valid[b]));
   end
 
-  issue_only_pending: assert property (@(posedge clk) disable iff (!rst_n)
+  issue_only_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (issue & ~pending) == '0);
-  insert_into_free_slot: assert property (@(posedge clk) disable iff (!rst_n)
+  insert_into_free_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (allocate & valid) == '0);
 
 endmodule

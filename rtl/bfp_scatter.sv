@@ -160,13 +160,13 @@ module bfp_scatter
     end
   end
 
-  no_write_to_busy_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  no_write_to_busy_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(|write_enable && busy[held_partition][held_current]));
-  no_flush_of_busy_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  no_flush_of_busy_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(flush_push && busy[flush_partition][flush_current]));
-  flush_when_drained: assert property (@(posedge clk) disable iff (!rst_n)
+  flush_when_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(flush_valid && held_valid));
-  release_of_busy_buffer: assert property (@(posedge clk) disable iff (!rst_n)
+  release_of_busy_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(release_valid && !busy[release_partition][release_buffer]));
 
 endmodule

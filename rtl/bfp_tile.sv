@@ -283,7 +283,7 @@ module bfp_tile #(
     end
   end
 
-  lone_key_latency: assert property (@(posedge core_clk) disable iff (!rst_n)
+  lone_key_latency: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
     !(lone_key && lone_edges == 4'd9 && !(window_empty && scatter_idle)));
 
 endmodule

@@ -153,11 +153,11 @@ module bfp_tile_ctrl
     end
   end
 
-  one_credit_source: assert property (@(posedge clk) disable iff (!rst_n)
+  one_credit_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(take && state == STATE_CREDIT));
-  counts_settled_at_marker: assert property (@(posedge clk) disable iff (!rst_n)
+  counts_settled_at_marker: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(marker_sent && (probe_taken || survivor_carry || probe_carry)));
-  control_when_drained: assert property (@(posedge clk) disable iff (!rst_n)
+  control_when_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(state != STATE_IDLE && !drained));
 
 endmodule
