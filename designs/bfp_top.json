@@ -70,7 +70,8 @@
       "+test=fabric_reset",
       "+test=resets_min",
       "+test=feedthrough",
-      "+test=status"
+      "+test=status",
+      "+test=mixed"
     ]
   },
   "spec": "doc/spec.rst",
