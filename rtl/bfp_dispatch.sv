@@ -50,22 +50,31 @@ module bfp_dispatch
   end
 
   // credits
+  // The returning credit is registered here first, because it comes from the stage beside a far tile.
+  logic [TILES-1:0]      credit_return;
   logic [TILES-1:0][3:0] credit_count;
   logic [TILES-1:0][3:0] credit_count_next;
+  logic [TILES-1:0][3:1] credit_least;
   logic [TILES-1:0]      credit_full;
 
   for (genvar t = 0; t < TILES; t++) begin : g_credit
-    assign credit_count_next[t] = credit_count[t] - {3'd0, send_valid[t]} + {3'd0, credit_back[t]};
+    assign credit_count_next[t] = credit_count[t] - {3'd0, send_valid[t]} + {3'd0, credit_return[t]};
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      credit_return <= '0;
       credit_count <= '0;
+      credit_least <= '0;
       credit_full <= '0;
       accept_enable <= 1'b0;
     end else begin
+      credit_return <= credit_back;
       credit_count <= credit_count_next;
       for (int t = 0; t < TILES; t++) begin
+        for (int k = 1; k <= 3; k++) begin
+          credit_least[t][k] <= credit_count_next[t] >= 4'(k);
+        end
         credit_full[t] <= credit_full[t] | (credit_count[t] == 4'(QUEUE_DEPTH));
       end
       accept_enable <= &credit_full;
@@ -74,11 +83,12 @@ module bfp_dispatch
 
   // A tile counts as available for the next send only with two credits or more. Its last credit then waits
   // for a return, but availability and the tile ranks are known one cycle ahead, outside the match loop.
+  // The availability of each tile is chosen from registered count flags by the send and the return, so the
+  // return reaches the rank adders through a single multiplexer.
   logic [TILES-1:0]            available_next;
   logic                        all_available;
   logic [2:0]                  pointer;
-  logic [2:0]                  pointer_next;
-  logic [TILES-1:0][TILES-1:0] ahead_next;
+  logic [TILES-1:0][TILES-1:0] ahead;
   logic [TILES-1:0]            available;
   logic [TILES-1:0][2:0]       tile_rank;
   logic [TILES-1:0][2:0]       tile_rank_next;
@@ -87,21 +97,29 @@ module bfp_dispatch
   logic [7:0]                  available_above;
   logic [7:0]                  available_above_next;
 
-  assign pointer_next = pointer + 3'd1;
+  // tiles ahead of each tile in the rotating order that starts at the given pointer
+  function automatic logic [TILES-1:0][TILES-1:0] ahead_of(input logic [2:0] start);
+    logic [TILES-1:0][TILES-1:0] result;
+    for (int t = 0; t < TILES; t++) begin
+      for (int j = 0; j < TILES; j++) begin
+        result[t][j] = (3'(j) - start) < (3'(t) - start);
+      end
+    end
+    return result;
+  endfunction
 
   always_comb begin
     for (int t = 0; t < TILES; t++) begin
-      available_next[t] = credit_count_next[t] > 4'd1;
-    end
-    for (int t = 0; t < TILES; t++) begin
-      for (int j = 0; j < TILES; j++) begin
-        ahead_next[t][j] = (3'(j) - pointer_next) < (3'(t) - pointer_next);
+      if (credit_return[t]) begin
+        available_next[t] = send_valid[t] ? credit_least[t][2] : credit_least[t][1];
+      end else begin
+        available_next[t] = send_valid[t] ? credit_least[t][3] : credit_least[t][2];
       end
     end
     for (int t = 0; t < TILES; t++) begin
       tile_rank_next[t] = 3'd0;
       for (int j = 0; j < TILES; j++) begin
-        tile_rank_next[t] = tile_rank_next[t] + {2'd0, available_next[j] & ahead_next[t][j]};
+        tile_rank_next[t] = tile_rank_next[t] + {2'd0, available_next[j] & ahead[t][j]};
       end
     end
     available_count_next = 4'd0;
@@ -113,15 +131,18 @@ module bfp_dispatch
     end
   end
 
+  // the order for the next cycle's ranks is registered a cycle ahead of them
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= 3'd0;
+      ahead <= ahead_of(3'd1);
       available <= '0;
       all_available <= 1'b0;
       tile_rank <= '0;
       available_above <= '0;
     end else begin
-      pointer <= pointer_next;
+      pointer <= pointer + 3'd1;
+      ahead <= ahead_of(pointer + 3'd2);
       available <= available_next;
       all_available <= &available_next;
       tile_rank <= tile_rank_next;

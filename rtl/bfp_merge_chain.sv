@@ -1,8 +1,6 @@
 module bfp_merge_chain
   import bfp_pkg::*;
-#(
-  parameter bit SKID = 1'b1
-) (
+(
   input  logic                 clk,
   input  logic                 rst_n,
   input  logic                 scan_en,
@@ -26,46 +24,43 @@ module bfp_merge_chain
   input  logic                 out_ready
 );
 
-  logic                 locked;
-  logic                 lock_column;
-  logic                 prefer_column;
+  logic locked;
+  logic lock_column;
+  logic prefer_column;
+
+  // skid register on the through input
+  // The ready that goes west is a register, so that no path from the west column returns to it.
   logic                 skid_valid;
   logic [HALF_BITS-1:0] skid_data;
   logic [USER_BITS-1:0] skid_user;
+  logic                 west_valid;
+  logic [HALF_BITS-1:0] west_data;
+  logic [USER_BITS-1:0] west_user;
 
-  // output and skid registers
-  logic out_free;
-  logic space;
-  logic take;
-  logic out_load;
-  logic skid_load;
-
-  assign out_free = ~out_valid | out_ready;
-
-  // with a skid register the ready comes from registers only, which cuts the ready path between columns
-  if (SKID) begin : g_skid
-    assign space = ~skid_valid;
-    assign out_load = out_free & (skid_valid | take);
-    assign skid_load = ~out_free & take;
-  end else begin : g_direct
-    assign space = out_free;
-    assign out_load = take;
-    assign skid_load = 1'b0;
-  end
+  assign through_ready = ~skid_valid;
+  assign west_valid = skid_valid | through_valid;
+  assign west_data = skid_valid ? skid_data : through_data;
+  assign west_user = skid_valid ? skid_user : through_user;
 
   // arbitration
+  logic                 out_free;
   logic                 pick_column;
   logic                 in_valid;
   logic [HALF_BITS-1:0] in_data;
   logic [USER_BITS-1:0] in_user;
+  logic                 take;
+  logic                 west_take;
+  logic                 skid_load;
 
-  assign pick_column = locked ? lock_column : (column_valid & (~through_valid | prefer_column));
-  assign in_valid = pick_column ? column_valid : through_valid;
-  assign in_data = pick_column ? column_data : through_data;
-  assign in_user = pick_column ? column_user : through_user;
-  assign through_ready = space & ~pick_column;
-  assign column_ready = space & pick_column;
-  assign take = in_valid & space;
+  assign out_free = ~out_valid | out_ready;
+  assign pick_column = locked ? lock_column : (column_valid & (~west_valid | prefer_column));
+  assign in_valid = pick_column ? column_valid : west_valid;
+  assign in_data = pick_column ? column_data : west_data;
+  assign in_user = pick_column ? column_user : west_user;
+  assign column_ready = out_free & pick_column;
+  assign take = in_valid & out_free;
+  assign west_take = take & ~pick_column;
+  assign skid_load = through_valid & ~skid_valid & ~west_take;
 
   // the two halves of a line stay together
   logic first_half;
@@ -88,9 +83,33 @@ module bfp_merge_chain
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      skid_valid <= 1'b0;
+    end else begin
+      skid_valid <= skid_load | (skid_valid & ~west_take);
+    end
+  end
+
+  logic skid_clk;
+
+  bfp_clock_gate skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .rst_n     (rst_n),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= through_data;
+    skid_user <= through_user;
+  end
+
+  // output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       out_valid <= 1'b0;
     end else if (out_free) begin
-      out_valid <= skid_valid | take;
+      out_valid <= in_valid;
     end
   end
 
@@ -98,44 +117,15 @@ module bfp_merge_chain
 
   bfp_clock_gate out_gate (
     .clk       (clk),
-    .enable    (out_load),
+    .enable    (take),
     .scan_en   (scan_en),
     .rst_n     (rst_n),
     .gated_clk (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
-    out_user <= skid_valid ? skid_user : in_user;
-  end
-
-  if (SKID) begin : g_skid_data
-    logic skid_clk;
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        skid_valid <= 1'b0;
-      end else begin
-        skid_valid <= (skid_valid & ~out_free) | skid_load;
-      end
-    end
-
-    bfp_clock_gate skid_gate (
-      .clk       (clk),
-      .enable    (skid_load),
-      .scan_en   (scan_en),
-      .rst_n     (rst_n),
-      .gated_clk (skid_clk)
-    );
-
-    always_ff @(posedge skid_clk) begin
-      skid_data <= in_data;
-      skid_user <= in_user;
-    end
-  end else begin : g_no_skid_data
-    assign skid_valid = 1'b0;
-    assign skid_data = '0;
-    assign skid_user = '0;
+    out_data <= in_data;
+    out_user <= in_user;
   end
 
 endmodule

@@ -58,35 +58,80 @@ module bfp_output
   assign line_load = take & ~marker & second_half & first_valid;
   assign marker_take = take & marker;
 
-  // batch end: every tile's marker is in and the last line has left
+  // batch counts
+  // Each count has its upper half behind a registered carry, and the survivors of a marker are
+  // registered before they are added. The status beat waits until no carry or addend is left over.
+  localparam int HALF_COUNT = COUNT_BITS / 2;
+
   logic [3:0]            marker_count;
-  logic [COUNT_BITS-1:0] survivor_count;
-  logic [COUNT_BITS-1:0] line_count;
+  logic                  marker_added;
+  logic [COUNT_BITS-1:0] marker_survivors;
+  logic [HALF_COUNT-1:0] survivor_low;
+  logic [HALF_COUNT-1:0] survivor_high;
+  logic                  survivor_carry;
+  logic [HALF_COUNT-1:0] line_low;
+  logic [HALF_COUNT-1:0] line_high;
+  logic                  line_carry;
+  logic                  counts_settled;
+  logic                  status_armed;
   logic                  status_load;
   logic                  out_load;
 
-  assign status_load = (marker_count == 4'(TILES)) & status_pending & ~m_line_tvalid & ~first_valid;
+  assign counts_settled = ~marker_added & ~survivor_carry & ~line_carry;
+  assign status_load = status_armed & ~m_line_tvalid & ~first_valid;
   assign out_load = line_load | status_load;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_valid <= 1'b0;
       marker_count <= '0;
-      survivor_count <= '0;
-      line_count <= '0;
+      marker_added <= 1'b0;
+      status_armed <= 1'b0;
+      survivor_low <= '0;
+      survivor_high <= '0;
+      survivor_carry <= 1'b0;
+      line_low <= '0;
+      line_high <= '0;
+      line_carry <= 1'b0;
       status_done <= 1'b0;
     end else begin
       first_valid <= first_load | (first_valid & ~line_load);
       status_done <= m_line_tvalid & m_line_tready & out_status;
+      marker_added <= marker_take;
+      status_armed <= (marker_count == 4'(TILES)) & status_pending & counts_settled & ~status_load;
       if (status_load) begin
         marker_count <= '0;
-        survivor_count <= '0;
-        line_count <= '0;
+        survivor_low <= '0;
+        survivor_high <= '0;
+        survivor_carry <= 1'b0;
+        line_low <= '0;
+        line_high <= '0;
+        line_carry <= 1'b0;
       end else begin
         marker_count <= marker_count + {3'd0, marker_take};
-        survivor_count <= survivor_count + (marker_take ? in_data[COUNT_BITS-1:0] : '0);
-        line_count <= line_count + {{(COUNT_BITS-1){1'b0}}, line_load};
+        if (marker_added) begin
+          {survivor_carry, survivor_low} <= {1'b0, survivor_low} + {1'b0, marker_survivors[HALF_COUNT-1:0]};
+        end else begin
+          survivor_carry <= 1'b0;
+        end
+        if (marker_added | survivor_carry) begin
+          survivor_high <= survivor_high + (marker_added ? marker_survivors[COUNT_BITS-1:HALF_COUNT] : '0)
+                           + {{(HALF_COUNT-1){1'b0}}, survivor_carry};
+        end
+        line_carry <= line_load & (&line_low);
+        if (line_load) begin
+          line_low <= line_low + 1'b1;
+        end
+        if (line_carry) begin
+          line_high <= line_high + 1'b1;
+        end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (marker_take) begin
+      marker_survivors <= in_data[COUNT_BITS-1:0];
     end
   end
 
@@ -117,8 +162,8 @@ module bfp_output
     status_word = '0;
     status_word[0 +: COUNT_BITS] = status_batch;
     status_word[64 +: COUNT_BITS] = status_probes;
-    status_word[128 +: COUNT_BITS] = survivor_count;
-    status_word[192 +: COUNT_BITS] = line_count;
+    status_word[128 +: COUNT_BITS] = {survivor_high, survivor_low};
+    status_word[192 +: COUNT_BITS] = {line_high, line_low};
     status_word[256 +: COUNT_BITS] = status_builds;
     status_word[320] = status_phase_build;
     status_word[321] = status_mismatch;

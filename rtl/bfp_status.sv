@@ -22,59 +22,149 @@ module bfp_status
   output logic                  status_mismatch
 );
 
-  // running counts of the open batch
-  logic [COUNT_BITS-1:0] batch_count;
-  logic [COUNT_BITS-1:0] probe_count;
-  logic [COUNT_BITS-1:0] build_count;
-  logic                  mismatch_seen;
-  logic [3:0]            probe_step;
+  // events, registered beside the counters
+  logic       flush_seen;
+  logic       build_seen;
+  logic       mismatch_event;
+  logic       phase_seen;
+  logic [3:0] probe_events;
+  logic [3:0] probe_step;
 
   always_comb begin
-    probe_step = 4'd0;
+    probe_events = 4'd0;
     for (int i = 0; i < 8; i++) begin
-      probe_step = probe_step + {3'd0, event_probes[i]};
+      probe_events = probe_events + {3'd0, event_probes[i]};
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      batch_count <= '0;
-      probe_count <= '0;
-      build_count <= '0;
+      flush_seen <= 1'b0;
+      build_seen <= 1'b0;
+      mismatch_event <= 1'b0;
+      phase_seen <= 1'b0;
+      probe_step <= '0;
+    end else begin
+      flush_seen <= event_flush;
+      build_seen <= event_build;
+      mismatch_event <= event_mismatch;
+      phase_seen <= phase_build;
+      probe_step <= probe_events;
+    end
+  end
+
+  // running counts of the open batch
+  // Every count has its upper half behind a registered carry. A flush takes the lower halves at once and
+  // the upper halves one cycle later, when the last carry of the batch has gone in. No event of either
+  // batch coincides with the flush, because a control pair is dispatched alone.
+  localparam int HALF_COUNT = COUNT_BITS / 2;
+
+  logic [HALF_COUNT-1:0] batch_low;
+  logic [HALF_COUNT-1:0] batch_high;
+  logic                  batch_carry;
+  logic [HALF_COUNT-1:0] probe_low;
+  logic [HALF_COUNT-1:0] probe_high;
+  logic                  probe_carry;
+  logic [HALF_COUNT-1:0] build_low;
+  logic [HALF_COUNT-1:0] build_high;
+  logic                  build_carry;
+  logic                  mismatch_seen;
+  logic                  flush_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batch_low <= '0;
+      batch_high <= '0;
+      batch_carry <= 1'b0;
+      probe_low <= '0;
+      probe_high <= '0;
+      probe_carry <= 1'b0;
+      build_low <= '0;
+      build_high <= '0;
+      build_carry <= 1'b0;
       mismatch_seen <= 1'b0;
+      flush_late <= 1'b0;
       status_pending <= 1'b0;
     end else begin
-      if (event_flush) begin
-        batch_count <= batch_count + 1'b1;
-        probe_count <= '0;
-        build_count <= '0;
+      flush_late <= flush_seen;
+      batch_carry <= flush_seen & (&batch_low);
+      if (flush_seen) begin
+        batch_low <= batch_low + 1'b1;
+      end
+      if (batch_carry) begin
+        batch_high <= batch_high + 1'b1;
+      end
+      if (flush_seen) begin
+        probe_low <= '0;
+        probe_carry <= 1'b0;
+        build_low <= '0;
+        build_carry <= 1'b0;
         mismatch_seen <= 1'b0;
       end else begin
-        probe_count <= probe_count + {{(COUNT_BITS-4){1'b0}}, probe_step};
-        build_count <= build_count + {{(COUNT_BITS-1){1'b0}}, event_build};
-        mismatch_seen <= mismatch_seen | event_mismatch;
+        {probe_carry, probe_low} <= {1'b0, probe_low} + {{(HALF_COUNT-3){1'b0}}, probe_step};
+        build_carry <= build_seen & (&build_low);
+        if (build_seen) begin
+          build_low <= build_low + 1'b1;
+        end
+        mismatch_seen <= mismatch_seen | mismatch_event;
+      end
+      if (flush_late) begin
+        probe_high <= '0;
+        build_high <= '0;
+      end else begin
+        if (probe_carry) begin
+          probe_high <= probe_high + 1'b1;
+        end
+        if (build_carry) begin
+          build_high <= build_high + 1'b1;
+        end
       end
       status_pending <= event_flush | (status_pending & ~status_done);
     end
   end
 
   // counts of the ended batch, held until its status beat has left
-  logic snapshot_clk;
+  logic                  low_clk;
+  logic                  high_clk;
+  logic [HALF_COUNT-1:0] status_batch_low;
+  logic [HALF_COUNT-1:0] status_batch_high;
+  logic [HALF_COUNT-1:0] status_probes_low;
+  logic [HALF_COUNT-1:0] status_probes_high;
+  logic [HALF_COUNT-1:0] status_builds_low;
+  logic [HALF_COUNT-1:0] status_builds_high;
 
-  bfp_clock_gate snapshot_gate (
+  bfp_clock_gate low_gate (
     .clk       (clk),
-    .enable    (event_flush),
+    .enable    (flush_seen),
     .scan_en   (scan_en),
     .rst_n     (rst_n),
-    .gated_clk (snapshot_clk)
+    .gated_clk (low_clk)
   );
 
-  always_ff @(posedge snapshot_clk) begin
-    status_batch <= batch_count;
-    status_probes <= probe_count;
-    status_builds <= build_count;
-    status_phase_build <= phase_build;
-    status_mismatch <= mismatch_seen | event_mismatch;
+  bfp_clock_gate high_gate (
+    .clk       (clk),
+    .enable    (flush_late),
+    .scan_en   (scan_en),
+    .rst_n     (rst_n),
+    .gated_clk (high_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    status_batch_low <= batch_low;
+    status_probes_low <= probe_low;
+    status_builds_low <= build_low;
+    status_phase_build <= phase_seen;
+    status_mismatch <= mismatch_seen | mismatch_event;
   end
+
+  always_ff @(posedge high_clk) begin
+    status_batch_high <= batch_high;
+    status_probes_high <= probe_high;
+    status_builds_high <= build_high;
+  end
+
+  assign status_batch = {status_batch_high, status_batch_low};
+  assign status_probes = {status_probes_high, status_probes_low};
+  assign status_builds = {status_builds_high, status_builds_low};
 
 endmodule

@@ -157,6 +157,7 @@ module bfp_top
   logic [TILES-1:0][HALF_BITS-1:0]  line_data;
   logic [TILES-1:0][USER_BITS-1:0]  line_user;
   logic [TILES-1:0]                 line_ready;
+  logic [TILES-1:0][3:0]            tile_scan_out;
 
   for (genvar t = 0; t < TILES; t++) begin : g_stage
     bfp_stage u_stage (
@@ -188,7 +189,7 @@ module bfp_top
     .line_ready (line_ready[0]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[3:0]),
-    .scan_out   (scan_out[3:0])
+    .scan_out   (tile_scan_out[0])
   );
 
   bfp_tile u_tile1 (
@@ -204,7 +205,7 @@ module bfp_top
     .line_ready (line_ready[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:4]),
-    .scan_out   (scan_out[7:4])
+    .scan_out   (tile_scan_out[1])
   );
 
   bfp_tile u_tile2 (
@@ -220,7 +221,7 @@ module bfp_top
     .line_ready (line_ready[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[11:8]),
-    .scan_out   (scan_out[11:8])
+    .scan_out   (tile_scan_out[2])
   );
 
   bfp_tile u_tile3 (
@@ -236,7 +237,7 @@ module bfp_top
     .line_ready (line_ready[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:12]),
-    .scan_out   (scan_out[15:12])
+    .scan_out   (tile_scan_out[3])
   );
 
   bfp_tile u_tile4 (
@@ -252,7 +253,7 @@ module bfp_top
     .line_ready (line_ready[4]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[19:16]),
-    .scan_out   (scan_out[19:16])
+    .scan_out   (tile_scan_out[4])
   );
 
   bfp_tile u_tile5 (
@@ -268,7 +269,7 @@ module bfp_top
     .line_ready (line_ready[5]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[23:20]),
-    .scan_out   (scan_out[23:20])
+    .scan_out   (tile_scan_out[5])
   );
 
   bfp_tile u_tile6 (
@@ -284,7 +285,7 @@ module bfp_top
     .line_ready (line_ready[6]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[27:24]),
-    .scan_out   (scan_out[27:24])
+    .scan_out   (tile_scan_out[6])
   );
 
   bfp_tile u_tile7 (
@@ -300,10 +301,14 @@ module bfp_top
     .line_ready (line_ready[7]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[31:28]),
-    .scan_out   (scan_out[31:28])
+    .scan_out   (tile_scan_out[7])
   );
 
-  // the top's own chains are stitched after placement
+  // scan outputs
+  // Each tile chain leaves through an AND with scan_en, so that the ports stay at 0 in functional mode
+  // and the path from a chain end inside a north tile to the south pins is timed in shift mode alone.
+  // The top's own chains are stitched after placement.
+  assign scan_out[31:0] = tile_scan_out & {32{scan_en}};
   assign scan_out[37:32] = '0;
 
   // line merge: a node per column, then a registered chain eastward from column 1
@@ -338,16 +343,14 @@ module bfp_top
     );
   end
 
-  // column 0 enters the chain at column 1; the middle node carries a skid register to cut the ready path
+  // column 0 enters the chain at column 1
   assign chain_valid[1] = column_valid[0];
   assign chain_data[1] = column_data[0];
   assign chain_user[1] = column_user[0];
   assign column_ready[0] = chain_ready[1];
 
   for (genvar c = 1; c < COLUMNS; c++) begin : g_chain
-    bfp_merge_chain #(
-      .SKID (c == 2)
-    ) u_chain (
+    bfp_merge_chain u_chain (
       .clk           (core_clk),
       .rst_n         (core_logic_rst_n),
       .scan_en       (scan_en),
