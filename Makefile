@@ -59,7 +59,7 @@ TOP_RESULTS := $(call layout_results,bfp_top,$(TOP_WORK))
 
 # placed tile held to the floorplan, scan and routing targets
 TILE_PLAN := MACRO_KEEPOUT_UM=1.0 SUPPLY_PIN_LAYER=M6 PLANNED_TOP_LAYER=M6
-tile-check:
+tile-check: $(TILE_RESULTS)/3_place.odb
 	$(call layout_script,bfp_tile,$(TILE_WORK),scripts/check_placed.tcl) $(TILE_PLAN) > $(TILE_WORK)/check_placed.log 2>&1 || true
 	grep -E "^(PASS|MISS)|placed checks" $(TILE_WORK)/check_placed.log
 	! grep -qE "^MISS|not found|^Warning: There (is|are)|Error" $(TILE_WORK)/check_placed.log
@@ -75,8 +75,9 @@ tile-prove: $(TILE_RESULTS)/3_place.odb
 
 # continuous integration
 SIGNOFF_OUT := $(BUILD)/signoff
+comma := ,
 ci-bench-%:
-	$(call signoff_run,signoff/$*.toml,$(SIGNOFF_OUT)/ci_$*_bench,--only lock,design,bench)
+	$(call signoff_run,signoff/$*.toml,$(SIGNOFF_OUT)/ci_$*_bench,--only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 ci-early-bfp_tile: $(TILE_RESULTS)/3_place.def
 	$(call signoff_run,signoff/bfp_tile.toml,$(SIGNOFF_OUT)/ci_bfp_tile_early,--early $<)
 ci-early-bfp_top: $(BUILD)/bfp_top/synth/bfp_top.v
