@@ -40,3 +40,8 @@ top_06d,bfp_top,global route,-268.9,-23923.0,3.3,0,,7985.4,58e543d,as top_06c wi
 tile_11a,bfp_tile,final,35.5,0.0,10.0,0,0,4765,6665b29,window of 12 keys; sign-off setup 42.0 ps and hold 9.7 ps; utilization 50.57%
 tile_11b,bfp_tile,final,38.5,0.0,10.2,0,0,4365,58e543d,window of 10 keys; sign-off setup 44.2 ps and hold 9.8 ps; utilization 50.55%
 tile_12,bfp_tile,placement,,,,,,,58e543d,placement had started from the netlist imported before; the import is now removed with each new netlist
+top_07a,bfp_top,clock tree,,,,,,,4ee3f28,one register tap per column shared with the clock gates; trees 322.7 ps apart by the builder's count; tiles about 300 ps late
+top_07b,bfp_top,clock tree,-420.8,-11319.9,4.0,,,8996.6,4ee3f28,taps by kind and delay chains to the tile's insertion delay; core skew through both levels 51.6 ps slow; worst path scan_en to the tiles
+top_07c,bfp_top,clock tree,-307.9,-7720.7,5.1,,,9020.7,fa65996,as top_07b on the RTL with registered credit return and merge ready; core skew 67.4 ps slow and 51.2 ps fast
+top_08a,bfp_top,global route,-304.8,-5781.1,10.7,0,,9726.0,fa65996,stopped by the global route gate of -20 ps; functional WNS -101.7 ps at u_tile1/line_ready
+top_08b,bfp_top,final,-268.8,-4521.7,10.4,0,0,9726.0,fa65996,taken past the gate; functional WNS -84.8 ps; trunk report passes with 4136 um on M6 and 3436 um on M7

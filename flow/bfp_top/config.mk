@@ -51,8 +51,30 @@ export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# clock tree
+# Both trunks are built by hand and the tree builder grows the register trees below their taps.
+# Timing repair follows in the hook, once the port budgets count from the built tree.
+export TOP_CONSTRAINTS = $(SDC_FILE)
+export PRE_CTS_TCL = $(DESIGN_DIR)/cts_prepare.tcl
+export POST_CTS_TCL = $(DESIGN_DIR)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_R
+export CLOCK_TRUNK_SPAN = 75
+export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+export CLOCK_DELAY_LIMIT = 40
+export CLOCK_SLEW_AIM = 25
+export CTS_ARGS = -max_skew 40 -max_slew $(CLOCK_SLEW_AIM)
+export HOLD_SLACK_MARGIN = 10
+
 # global route
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(DESIGN_DIR)/final_rc.tcl
+
+# layout stream, with the routed tile's stream merged in
+# The tile's SRAMs have no layout of their own in the kit and stay empty cells.
+export TILE_GDS ?= $(PROJECT_ROOT)/build/bfp_tile/final/bfp_tile.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,24 +1,33 @@
 # global route of the placed top over the tile abstracts, with the use of each layer over the
 # west pins and along the spine
+# With GROUTE_STAGE set (5_1_grt), the flow's own global route of that stage is read and only
+# the use of the layers is reported, now with both clock trunks in.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 3_place.odb 3_place.sdc
-source $::env(DESIGN_DIR)/plan.tcl
-
 set reports $::env(REPORTS_DIR)
-source $::env(FASTROUTE_TCL)
-global_route -congestion_report_file $reports/groute_congestion.rpt -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
-write_guides $::env(RESULTS_DIR)/groute.guide
-write_db $::env(RESULTS_DIR)/groute.odb
-write_def $::env(RESULTS_DIR)/groute.def
+if {[info exists ::env(GROUTE_STAGE)]} {
+    set stage $::env(GROUTE_STAGE)
+    load_design $stage.odb $stage.sdc
+    source $::env(DESIGN_DIR)/plan.tcl
+    if {![grt::have_routes]} { error "groute.tcl: $stage.odb holds no global routes" }
+    set summary [open $reports/${stage}_spine.rpt w]
+} else {
+    load_design 3_place.odb 3_place.sdc
+    source $::env(DESIGN_DIR)/plan.tcl
+    source $::env(FASTROUTE_TCL)
+    global_route -congestion_report_file $reports/groute_congestion.rpt -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+    write_guides $::env(RESULTS_DIR)/groute.guide
+    write_db $::env(RESULTS_DIR)/groute.odb
+    write_def $::env(RESULTS_DIR)/groute.def
 
-# timing on the global routes
-estimate_parasitics -global_routing
-report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap fanout} -digits 1 > $reports/groute_paths.rpt
-report_worst_slack -max -digits 1 > $reports/groute_summary.rpt
-report_tns -max -digits 1 >> $reports/groute_summary.rpt
-report_worst_slack -min -digits 1 >> $reports/groute_summary.rpt
-set summary [open $reports/groute_summary.rpt a]
+    # timing on the global routes
+    estimate_parasitics -global_routing
+    report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 1 > $reports/groute_paths.rpt
+    report_worst_slack -max -digits 1 > $reports/groute_summary.rpt
+    report_tns -max -digits 1 >> $reports/groute_summary.rpt
+    report_worst_slack -min -digits 1 >> $reports/groute_summary.rpt
+    set summary [open $reports/groute_summary.rpt a]
+}
 
 # guides and supply straps by layer, as flat lists of boxes
 set guides {}

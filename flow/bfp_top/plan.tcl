@@ -52,12 +52,17 @@ foreach mterm [$tile_master getMTerms] {
 if {$tile_pin_layer eq ""} { error "plan.tcl: the tile abstract has no signal pins" }
 
 # grid of the tile origins: placement sites across, rows up, and the tracks of the tile pins
+# Stages after placement no longer name the site, and take it from the rows.
 set site ""
-foreach library [$db getLibs] {
-    set found [$library findSite $::env(PLACE_SITE)]
-    if {$found ne "NULL"} { set site $found }
+if {[info exists ::env(PLACE_SITE)]} {
+    foreach library [$db getLibs] {
+        set found [$library findSite $::env(PLACE_SITE)]
+        if {$found ne "NULL"} { set site $found }
+    }
+} elseif {[llength [$block getRows]]} {
+    set site [[lindex [$block getRows] 0] getSite]
 }
-if {$site eq ""} { error "plan.tcl: no site $::env(PLACE_SITE)" }
+if {$site eq ""} { error "plan.tcl: no placement site" }
 set row_height [$site getHeight]
 set x_step [lcm [$site getWidth] [$tile_pin_layer getPitch]]
 set y_step $row_height

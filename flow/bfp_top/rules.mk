@@ -13,6 +13,11 @@ top_tile_views = $(TOP_TILE_VIEWS)/bfp_tile.lef $(wildcard $(TOP_TILE_VIEWS)/bfp
 TOP_REPORTS := $(subst /results/,/reports/,$(TOP_RESULTS))
 TOP_LONGLIFE := $(BUILD)/longlife/bfp_top.tcl
 TOP_FLOW_FILES := flow/bfp_top/*.tcl flow/bfp_top/config.mk flow/*.tcl constraints/bfp_top.sdc $(TOP_LONGLIFE)
+# placement is redone only for the scripts of the stages up to it
+TOP_BACK_FILES := flow/bfp_top/clock_trunk.tcl flow/bfp_top/cts_prepare.tcl flow/bfp_top/cts_finish.tcl \
+	flow/bfp_top/tile_insertion.tcl flow/bfp_top/global_route.tcl flow/bfp_top/report_stage.tcl
+TOP_PLACE_FILES = $(filter-out $(TOP_BACK_FILES),$(wildcard flow/bfp_top/*.tcl)) flow/bfp_top/config.mk flow/*.tcl \
+	constraints/bfp_top.sdc $(TOP_LONGLIFE)
 
 # west pins: highest use of M4 and M6 over the west 30 um, in percent
 TOP_WEST_USE_LIMIT := 80
@@ -53,7 +58,7 @@ top-tile-abstract: $(TOP_ABSTRACT)/bfp_tile.lef
 $(TOP_RESULTS)/1_2_yosys.v: $(BUILD)/bfp_top/synth/bfp_top.v
 	$(call layout_inputs,bfp_top,$(TOP_WORK),$<)
 $(TOP_WORK)/settings.sha: FORCE
-	@$(call stamp,$@,$(TOP_FLOW_FILES) $(top_tile_views))
+	@$(call stamp,$@,$(TOP_PLACE_FILES) $(top_tile_views))
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_WORK)/settings.sha
 	rm -f $(TOP_RESULTS)/1_synth.* $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_*
 	$(call top_step,place,place)
@@ -81,3 +86,82 @@ $(TOP_REPORTS)/groute_summary.rpt: $(TOP_RESULTS)/3_place.odb
 		if (use + 0 > $(TOP_WEST_USE_LIMIT)) high++ } END { exit !(found == 4 && !high) }' $@ \
 		|| { echo "M4 or M6 over the west pins above $(TOP_WEST_USE_LIMIT)%, or not reported"; mv $@ $@.failed; exit 1; }
 top-groute: $(TOP_REPORTS)/groute_summary.rpt
+
+# clock trees, routing, final layout and the top's own reports, after top-place
+.PHONY: top-cts top-route top top-reports
+
+TOP_LOGS := $(subst /results/,/logs/,$(TOP_RESULTS))
+TOP_FINAL := $(BUILD)/bfp_top/final
+TOP_CHECKS := $(BUILD)/bfp_top/reports
+# the routed tile's stream, merged into the top's; the tile's own rules build it
+TOP_TILE_GDS := $(BUILD)/bfp_tile/final/bfp_tile.gds
+
+# global route is judged before detailed routing: no overflow, and setup within this many ps of met
+TOP_GRT_SETUP_FLOOR ?= -20
+
+# $(call top_report,STAGE): the stage's figures in REPORTS/STAGE_summary.rpt
+top_report = REPORT_STAGE=$(1) $(call top_script,flow/bfp_top/report_stage.tcl,$(1)_report) && \
+	cat $(TOP_REPORTS)/$(1)_summary.rpt
+
+# clock trees
+$(TOP_WORK)/cts.sha: FORCE
+	@$(call stamp,$@,$(TOP_FLOW_FILES) $(top_tile_views))
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/cts.sha
+	rm -f $(TOP_RESULTS)/4_* $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
+	$(call top_step,do-cts,cts)
+	$(call top_report,4_cts)
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+# global route with the trunks in, and the use of each layer along the spine
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(TOP_REPORTS)/5_1_grt_*
+	$(call top_step,do-5_1_grt,grt)
+	$(call top_report,5_1_grt)
+	GROUTE_STAGE=5_1_grt $(call top_script,flow/bfp_top/groute.tcl,grt_spine)
+	awk '/Final congestion report/ { on = 1 } on { print } on && /^Total/ { exit }' $(TOP_LOGS)/5_1_grt.log \
+		> $(TOP_REPORTS)/5_1_grt_congestion.rpt
+	cat $(TOP_REPORTS)/5_1_grt_congestion.rpt $(TOP_REPORTS)/5_1_grt_spine.rpt
+	awk '/^Total/ { found = 1; overflow = $$NF } END { exit !(found && overflow == 0) }' $(TOP_REPORTS)/5_1_grt_congestion.rpt \
+		|| { echo "global route of the top overflows, or left no congestion table"; rm -f $@; exit 1; }
+	awk '/^setup wns slow/ { found = 1; slack = $$4 } END { exit !(found && slack >= $(TOP_GRT_SETUP_FLOOR)) }' \
+		$(TOP_REPORTS)/5_1_grt_summary.rpt \
+		|| { echo "setup at global route is further than $(TOP_GRT_SETUP_FLOOR) ps from met"; rm -f $@; exit 1; }
+
+# detailed route, with no marker of the router's checker left
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	rm -f $(TOP_RESULTS)/5_2_* $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_* $(TOP_REPORTS)/5_route_drc.rpt*
+	$(call top_step,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,route)
+	test -f $(TOP_REPORTS)/5_route_drc.rpt || { echo "the router wrote no violation report"; exit 1; }
+	count=$$(grep -c '^violation type' $(TOP_REPORTS)/5_route_drc.rpt || true); echo "router violations: $$count"; \
+		test "$$count" -eq 0 || { rm -f $@; exit 1; }
+top-route: $(TOP_RESULTS)/5_route.odb
+
+# final database, DEF from it, and the stream with the tile's layout merged
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	rm -f $(TOP_RESULTS)/6_*
+	$(call top_step,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report,final)
+$(TOP_FINAL)/bfp_top.def $(TOP_FINAL)/bfp_top.gds &: $(TOP_RESULTS)/6_final.odb
+	test -s $(TOP_TILE_GDS) || { echo "no tile stream $(TOP_TILE_GDS) to merge"; exit 1; }
+	TILE_GDS=$(abspath $(TOP_TILE_GDS)) $(call top_step,do-gds,gds)
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/bfp_top.def
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/bfp_top.gds
+top: $(TOP_FINAL)/bfp_top.def $(TOP_FINAL)/bfp_top.gds
+
+# the top's own reports: routed timing and skew through both levels, clock trunk layers and the picture
+$(TOP_WORK)/reports.sha: FORCE
+	@$(call stamp,$@,$(TOP_FLOW_FILES) scripts/clock_trunk_layers.tcl flow/layout_image.tcl)
+$(TOP_CHECKS)/final_summary.rpt: $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/reports.sha
+	mkdir -p $(TOP_CHECKS)
+	$(call top_report,6_final)
+	cp $(TOP_REPORTS)/6_final_summary.rpt $@
+$(TOP_CHECKS)/clock_trunk.rpt: $(TOP_FINAL)/bfp_top.def $(TOP_WORK)/reports.sha
+	mkdir -p $(TOP_CHECKS)
+	TRUNK_DESIGN=$(abspath $<) TRUNK_REPORT=$(abspath $@) $(call top_script,scripts/clock_trunk_layers.tcl,clock_trunk)
+$(TOP_FINAL)/bfp_top.png: $(TOP_FINAL)/bfp_top.def flow/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_LEFS="$(TOP_LEFS)" LAYOUT_IMAGE=$@ \
+		openroad -exit -no_splash flow/layout_image.tcl > $(TOP_WORK)/final_image.log 2>&1 \
+		|| { tail -20 $(TOP_WORK)/final_image.log; exit 1; }
+	test -s $@
+top-reports: $(TOP_CHECKS)/final_summary.rpt $(TOP_CHECKS)/clock_trunk.rpt $(TOP_FINAL)/bfp_top.png
+	cat $(filter %.rpt,$^)

@@ -1,7 +1,9 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The top's nets are long and are routed on M4 to M7, so the estimate of signal wires takes the mean of
-# the platform's values for those layers, not its average over all layers.
+# the platform's values for those layers, not its average over all layers. Clock wires take the same,
+# because the trunks and the upper levels of the register trees run on M6 and M7, where the platform's
+# clock value of 51 ohm/um is four times too high.
 set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
 set text [read $channel]
 close $channel
@@ -16,3 +18,4 @@ foreach layer $layers {
     set capacitance [expr {$capacitance + $c / [llength $layers]}]
 }
 set_wire_rc -signal -resistance $resistance -capacitance $capacitance
+set_wire_rc -clock -resistance $resistance -capacitance $capacitance

@@ -1,0 +1,201 @@
+source $::env(DESIGN_DIR)/clock_trunk.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# tile insertion delay from the tile's slow view
+source $::env(DESIGN_DIR)/tile_insertion.tcl
+set ::insertion [tile_insertion [tile_view slow]]
+
+# early and late rising arrival at a pin, in ps
+proc arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts_finish.tcl: no rising clock arrival at [get_full_name $pin]"
+    }
+    list $early $late
+}
+
+proc slew_at {pin corner} {
+    with_output_to_variable text [list report_slews -corner $corner -digits 3 $pin]
+    set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
+    if {![llength $values]} { error "cts_finish.tcl: no slew at [get_full_name $pin]" }
+    tcl::mathfunc::max {*}$values
+}
+
+# register clock pins in the tree below a net
+proc sinks_below {net} {
+    set found {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[passes_clock $inst]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                } elseif {[clock_iterm $iterm]} {
+                    lappend found [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+# sinks of a tap with the time behind each pin: the tile's own tree for a tile clock pin, none for a register
+proc tap_sinks {tap} {
+    set net [[[ord::get_db_block] findInst $tap] findITerm Y]
+    set sinks {}
+    foreach pin [sinks_below [$net getNet]] {
+        if {[get_property [$pin instance] is_macro]} {
+            set slew [slew_at $pin slow]
+            lappend sinks [list $pin [table_at [dict get $::insertion min] $slew] [table_at [dict get $::insertion max] $slew]]
+        } else {
+            lappend sinks [list $pin 0.0 0.0]
+        }
+    }
+    return $sinks
+}
+
+# earliest and latest clock at a group of sinks at the slow corner
+proc window {sinks} {
+    set low ""
+    set high ""
+    foreach sink $sinks {
+        lassign $sink pin early_offset late_offset
+        lassign [arrival $pin slow] early late
+        set early [expr {$early + $early_offset}]
+        set late [expr {$late + $late_offset}]
+        if {$low eq "" || $early < $low} { set low $early }
+        if {$high eq "" || $late > $high} { set high $late }
+    }
+    list $low $high
+}
+
+proc middle {window} { expr {([lindex $window 0] + [lindex $window 1]) / 2.0} }
+
+# count delay cells in a chain ahead of an input of an instance
+set ::delay_index 0
+proc delay_before {input count} {
+    lassign $input name term
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inst [$block findInst $name]
+    set iterm [$inst findITerm $term]
+    set pin [sta::find_pin $name/$term]
+    set cell [sta::find_instance $name]
+    set net [sta::find_net [[$iterm getNet] getName]]
+    unset_dont_touch $cell
+    unset_dont_touch $net
+    lassign [$inst getLocation] x y
+    for {set added 0} {$added < $count} {incr added} {
+        set buffer_name clock_delay_$::delay_index
+        incr ::delay_index
+        set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [list $pin] \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer_name \
+            -net_name $buffer_name]
+        set_dont_touch $buffer
+    }
+    set_dont_touch $net
+    set_dont_touch [sta::find_net [[$iterm getNet] getName]]
+    if {[$inst getName] in [lmap trunk $::trunk_cells { $trunk getName }]} { set_dont_touch $cell }
+}
+
+# groups to align, by clock: every tap below the trunk, and the clock gates behind each gate tap
+set groups {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(core_clk|fabric_clk)_(tiles|registers|gates)} [$inst getName] -> clock]} continue
+    if {[$inst getName] in [lmap cell $::trunk_cells { $cell getName }] && ![regexp {repeater} [$inst getName]]} {
+        dict lappend groups $clock [$inst getName]
+    }
+}
+
+# Each group is delayed to the latest middle of the windows of its clock. The delay of one cell of
+# a chain is measured on the first group that needs one.
+set delay_step ""
+proc align {clock names sinks_of pin_of} {
+    upvar 1 delay_step delay_step
+    set windows {}
+    foreach name $names { dict set windows $name [window [{*}$sinks_of $name]] }
+    set target [tcl::mathfunc::max {*}[lmap name $names { middle [dict get $windows $name] }]]
+    foreach name $names {
+        set need [expr {$target - [middle [dict get $windows $name]]}]
+        set input [{*}$pin_of $name]
+        set pin [sta::find_pin [join $input /]]
+        if {$delay_step eq ""} {
+            if {$need < 5.0} continue
+            set before [lindex [arrival $pin slow] 1]
+            delay_before $input 1
+            estimate_parasitics -placement
+            set delay_step [expr {[lindex [arrival $pin slow] 1] - $before}]
+            puts [format "cts_finish: %.1f ps a delay cell" $delay_step]
+            set need [expr {$need - $delay_step}]
+        }
+        set count [expr {int(round($need / $delay_step))}]
+        if {$count > 0} { delay_before $input [expr {min($count, $::env(CLOCK_DELAY_LIMIT))}] }
+    }
+    estimate_parasitics -placement
+    foreach name $names {
+        lassign [window [{*}$sinks_of $name]] low high
+        puts [format "cts_finish: %s %s at %.1f to %.1f ps" $clock $name $low $high]
+    }
+}
+
+proc gate_sinks {gate} {
+    set net [[[ord::get_db_block] findInst $gate] findITerm GCLK]
+    lmap pin [sinks_below [$net getNet]] { list $pin 0.0 0.0 }
+}
+proc gate_pin {gate} { list $gate CLK }
+proc tap_pin {tap} { list $tap A }
+
+# clock gates in the tree below a net
+proc gates_below {net} {
+    set found {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[string match ICG* [[$inst getMaster] getName]]} {
+                    lappend found [$inst getName]
+                } elseif {[passes_clock $inst]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+
+# clock gates of one tap alike first, then the taps of each clock
+dict for {clock names} $groups {
+    foreach name $names {
+        if {![string match *gates* $name]} continue
+        set gates [gates_below [[[$block findInst $name] findITerm Y] getNet]]
+        if {[llength $gates] > 1} { align $clock $gates gate_sinks gate_pin }
+    }
+}
+dict for {clock names} $groups {
+    align $clock $names tap_sinks tap_pin
+}
+detailed_placement
+
+# constraints again, with port budgets against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_CONSTRAINTS)
+estimate_parasitics -placement
+
+# timing repair on the tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,135 @@
+# figures of one stage: setup at the slow corner, hold at the fast one, clock skew through both levels,
+# slew, limits and area
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(REPORT_STAGE)
+load_design $stage.odb [file tail [lindex [find_sdc_file $stage.odb] 1]]
+source $::env(DESIGN_DIR)/final_rc.tcl
+source $::env(DESIGN_DIR)/tile_insertion.tcl
+set_propagated_clock [all_clocks]
+set reports $::env(REPORTS_DIR)
+
+# parasitics of the stage
+if {[regexp {^[34]_} $stage]} {
+    estimate_parasitics -placement
+} elseif {[regexp {^5_1_} $stage]} {
+    if {![grt::have_routes]} { error "report_stage.tcl: $stage.odb holds no global routes" }
+    estimate_parasitics -global_routing
+} else {
+    # one extraction read for each corner, so that hold at the fast corner is not timed on the slow one's
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/${stage}_report.spef
+    write_spef $spef
+    foreach corner $::env(CORNERS) { read_spef -corner $corner $spef }
+}
+
+set summary [open $reports/${stage}_summary.rpt w]
+proc line {channel args} { puts $channel [format {*}$args] }
+
+# setup and hold
+proc scene {name} {
+    foreach scene [sta::scenes] {
+        if {[$scene name] eq $name} { return $scene }
+    }
+    error "report_stage.tcl: no corner $name"
+}
+line $summary "setup wns slow %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene [scene slow] max]]
+line $summary "setup tns slow %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [scene slow] max]]
+line $summary "hold wns fast %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene [scene fast] min]]
+line $summary "hold wns slow %.1f ps" [sta::time_sta_ui [sta::worst_slack_scene [scene slow] min]]
+report_checks -path_delay max -corner slow -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/${stage}_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -format full_clock_expanded -digits 1 \
+    > $reports/${stage}_hold.rpt
+
+# clock sinks of each domain: the top's register clock pins, clock gates left out, and the tiles'
+# clock pins, whose own registers follow by the tile's insertion delay
+proc arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "report_stage.tcl: no rising clock arrival at [get_full_name $pin]"
+    }
+    list $early $late
+}
+proc slew_at {pin corner} {
+    with_output_to_variable text [list report_slews -corner $corner -digits 3 $pin]
+    set values [regexp -all -inline {[0-9]+\.[0-9]+} $text]
+    if {![llength $values]} { error "report_stage.tcl: no slew at [get_full_name $pin]" }
+    tcl::mathfunc::max {*}$values
+}
+set sinks {}
+foreach clock {core_clk fabric_clk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        set gate 0
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $output]} { set gate 1 }
+        }
+        if {!$gate && ![get_property $cell is_macro]} { dict lappend sinks $clock [list register $pin] }
+    }
+}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne "bfp_tile"} continue
+    dict lappend sinks core_clk [list tile [sta::find_pin [$inst getName]/core_clk]]
+}
+
+# skew by domain and corner, from the midpoint of early and late arrival at each sink
+# A tile counts with the earliest and the latest of its own registers, its clock pin's midpoint plus
+# the min and max clock tree paths of its view at the slew there.
+foreach corner $::env(CORNERS) {
+    set insertion [tile_insertion [tile_view $corner]]
+    foreach clock {core_clk fabric_clk} {
+        set low ""
+        set high ""
+        set top_low ""
+        set top_high ""
+        set slew_worst 0.0
+        foreach sink [dict get $sinks $clock] {
+            lassign $sink kind pin
+            lassign [arrival $pin $corner] early late
+            set middle [expr {($early + $late) / 2}]
+            set slew [slew_at $pin $corner]
+            set slew_worst [expr {max($slew_worst, $slew)}]
+            if {$kind eq "tile"} {
+                set first [expr {$middle + [table_at [dict get $insertion min] $slew]}]
+                set last [expr {$middle + [table_at [dict get $insertion max] $slew]}]
+            } else {
+                set first $middle
+                set last $middle
+                if {$top_low eq "" || $middle < [lindex $top_low 0]} { set top_low [list $middle [get_full_name $pin]] }
+                if {$top_high eq "" || $middle > [lindex $top_high 0]} { set top_high [list $middle [get_full_name $pin]] }
+            }
+            if {$low eq "" || $first < [lindex $low 0]} { set low [list $first [get_full_name $pin]] }
+            if {$high eq "" || $last > [lindex $high 0]} { set high [list $last [get_full_name $pin]] }
+        }
+        line $summary "clock %s %s top registers %.1f to %.1f ps, skew %.1f ps" $clock $corner [lindex $top_low 0] \
+            [lindex $top_high 0] [expr {[lindex $top_high 0] - [lindex $top_low 0]}]
+        line $summary "clock %s %s through both levels %.1f to %.1f ps, skew %.1f ps (%s to %s)" $clock $corner \
+            [lindex $low 0] [lindex $high 0] [expr {[lindex $high 0] - [lindex $low 0]}] [lindex $low 1] [lindex $high 1]
+        line $summary "clock %s %s pin slew %.1f ps over %d sinks" $clock $corner $slew_worst [llength [dict get $sinks $clock]]
+    }
+}
+report_clock_skew -corner slow -digits 1 > $reports/${stage}_skew.rpt
+report_clock_skew -corner fast -digits 1 >> $reports/${stage}_skew.rpt
+
+# limits
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $reports/${stage}_limits.rpt
+line $summary "slew slack %.1f ps" [sta::max_slew_check_slack]
+line $summary "capacitance violations %d, slew violations %d" [sta::max_capacitance_violation_count] \
+    [sta::max_slew_violation_count]
+
+# area
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock]} continue
+    incr cells
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+}
+line $summary "standard cells %d, area %.1f um2" $cells $cell_area
+close $summary
+puts [string trimright [read [set channel [open $reports/${stage}_summary.rpt]]]]
+close $channel
