@@ -108,4 +108,13 @@ if {![info exists ::env(SIGNOFF_MODE)]} {
     set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
     # core reference of scan_en against the fabric registers
     set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+    # Setup on scan_en and on the tile chains' gated scan ports is left to sign-off, whose shift mode
+    # times them at 10 ns and whose functional mode holds scan_en at 0; the flow keeps their hold.
+    set_false_path -setup -from [get_ports scan_en]
+    set tile_chains {}
+    for {set chain 0} {$chain < 32} {incr chain} { lappend tile_chains $chain }
+    # as above, for the tile chains' scan inputs
+    set_false_path -setup -from [get_ports [lmap chain $tile_chains { string cat "scan_in\[$chain\]" }]]
+    # as above, for the tile chains' scan outputs
+    set_false_path -setup -to [get_ports [lmap chain $tile_chains { string cat "scan_out\[$chain\]" }]]
 }

@@ -188,7 +188,7 @@ module bfp_top
     .line_user  (line_user[0]),
     .line_ready (line_ready[0]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[3:0]),
+    .scan_in    (scan_in[3:0] & {4{scan_en}}),
     .scan_out   (tile_scan_out[0])
   );
 
@@ -204,7 +204,7 @@ module bfp_top
     .line_user  (line_user[1]),
     .line_ready (line_ready[1]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:4]),
+    .scan_in    (scan_in[7:4] & {4{scan_en}}),
     .scan_out   (tile_scan_out[1])
   );
 
@@ -220,7 +220,7 @@ module bfp_top
     .line_user  (line_user[2]),
     .line_ready (line_ready[2]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[11:8]),
+    .scan_in    (scan_in[11:8] & {4{scan_en}}),
     .scan_out   (tile_scan_out[2])
   );
 
@@ -236,7 +236,7 @@ module bfp_top
     .line_user  (line_user[3]),
     .line_ready (line_ready[3]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[15:12]),
+    .scan_in    (scan_in[15:12] & {4{scan_en}}),
     .scan_out   (tile_scan_out[3])
   );
 
@@ -252,7 +252,7 @@ module bfp_top
     .line_user  (line_user[4]),
     .line_ready (line_ready[4]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[19:16]),
+    .scan_in    (scan_in[19:16] & {4{scan_en}}),
     .scan_out   (tile_scan_out[4])
   );
 
@@ -268,7 +268,7 @@ module bfp_top
     .line_user  (line_user[5]),
     .line_ready (line_ready[5]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[23:20]),
+    .scan_in    (scan_in[23:20] & {4{scan_en}}),
     .scan_out   (tile_scan_out[5])
   );
 
@@ -284,7 +284,7 @@ module bfp_top
     .line_user  (line_user[6]),
     .line_ready (line_ready[6]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[27:24]),
+    .scan_in    (scan_in[27:24] & {4{scan_en}}),
     .scan_out   (tile_scan_out[6])
   );
 
@@ -300,27 +300,28 @@ module bfp_top
     .line_user  (line_user[7]),
     .line_ready (line_ready[7]),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[31:28]),
+    .scan_in    (scan_in[31:28] & {4{scan_en}}),
     .scan_out   (tile_scan_out[7])
   );
 
   // scan outputs
-  // Each tile chain leaves through an AND with scan_en, so that the ports stay at 0 in functional mode
-  // and the path from a chain end inside a north tile to the south pins is timed in shift mode alone.
+  // Each tile chain enters and leaves through an AND with scan_en, so that in functional mode the
+  // paths between the south pins and the chain ends inside the tiles are constant, and are timed in
+  // shift mode alone.
   // The top's own chains are stitched after placement.
   assign scan_out[31:0] = tile_scan_out & {32{scan_en}};
   assign scan_out[37:32] = '0;
 
-  // line merge: a node per column, then a registered chain eastward from column 1
+  // line merge: a node per column, then a registered chain eastward
   logic [COLUMNS-1:0]                column_valid;
   logic [COLUMNS-1:0][HALF_BITS-1:0] column_data;
   logic [COLUMNS-1:0][USER_BITS-1:0] column_user;
   logic [COLUMNS-1:0]                column_ready;
   logic [COLUMNS:0]                  release_chain;
-  logic [COLUMNS:1]                  chain_valid;
-  logic [COLUMNS:1][HALF_BITS-1:0]   chain_data;
-  logic [COLUMNS:1][USER_BITS-1:0]   chain_user;
-  logic [COLUMNS:1]                  chain_ready;
+  logic [COLUMNS:0]                  chain_valid;
+  logic [COLUMNS:0][HALF_BITS-1:0]   chain_data;
+  logic [COLUMNS:0][USER_BITS-1:0]   chain_user;
+  logic [COLUMNS:0]                  chain_ready;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     bfp_merge_node u_node (
@@ -343,13 +344,13 @@ module bfp_top
     );
   end
 
-  // column 0 enters the chain at column 1
-  assign chain_valid[1] = column_valid[0];
-  assign chain_data[1] = column_data[0];
-  assign chain_user[1] = column_user[0];
-  assign column_ready[0] = chain_ready[1];
+  // Column 0 has a chain node of its own with nothing to its west, so that the stream of column 1's
+  // node comes from a register and no path runs from one column's tiles to the next column's ready.
+  assign chain_valid[0] = 1'b0;
+  assign chain_data[0] = '0;
+  assign chain_user[0] = '0;
 
-  for (genvar c = 1; c < COLUMNS; c++) begin : g_chain
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_chain
     bfp_merge_chain u_chain (
       .clk           (core_clk),
       .rst_n         (core_logic_rst_n),
