@@ -45,3 +45,4 @@ top_07b,bfp_top,clock tree,-420.8,-11319.9,4.0,,,8996.6,4ee3f28,taps by kind and
 top_07c,bfp_top,clock tree,-307.9,-7720.7,5.1,,,9020.7,fa65996,as top_07b on the RTL with registered credit return and merge ready; core skew 67.4 ps slow and 51.2 ps fast
 top_08a,bfp_top,global route,-304.8,-5781.1,10.7,0,,9726.0,fa65996,stopped by the global route gate of -20 ps; functional WNS -101.7 ps at u_tile1/line_ready
 top_08b,bfp_top,final,-268.8,-4521.7,10.4,0,0,9726.0,fa65996,taken past the gate; functional WNS -84.8 ps; trunk report passes with 4136 um on M6 and 3436 um on M7
+top_09,bfp_top,final,24.9,0.0,9.7,0,0,10424.5,535d725,column-0 chain node and gated scan inputs; flow-only setup exceptions on scan paths; core skew through both levels 65.9 ps; 3 slew misses of at most 2.3 ps
