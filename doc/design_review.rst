@@ -2,9 +2,10 @@ Novelda-BFP design review
 =========================
 
 The plan was reviewed against the requirements before design work began, by working concrete cases through it and
-recomputing its budgets. Every finding below was fixed in the plan, and the *Novelda-BFP specification* and the
-*Novelda-BFP interface* carry the fixed version. A second review of the fixed plan added cases S1 to S6. Tile bench and
-top bench runs are named by their ``+test`` names.
+recomputing its budgets. Every finding of that review (R1 to R13) was fixed in the plan, and the *Novelda-BFP
+specification* and the *Novelda-BFP interface* carry the fixed version. A second review of the fixed plan found cases
+S1 to S6, which are listed in their own table with their outcome in the design as built. Tile bench and top bench runs
+are named by their ``+test`` names.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +20,7 @@ top bench runs are named by their ``+test`` names.
      - A lone key with two or three probes in one bank waits one or two extra grant cycles. In a nine-stage pipeline it
        reached the line buffer after 10 or 11 cycles, and about a third of all keys share a bank between their probes.
      - high
-     - The conflict-free path was cut to seven stages by bypassing the empty queue and writing the hash straight into a
+     - The conflict-free path was shortened by bypassing the empty queue and writing the hashed key straight into a
        free window slot.
      - tile bench ``latency``, with keys whose probes hit three, two and one banks
    * - R2
@@ -70,33 +71,33 @@ top bench runs are named by their ``+test`` names.
      - The west edge carries about 1,680 pins. The first spine band held 1,312 M4 tracks, and with M6 the pins took 73%
        of all tracks at the edge.
      - high
-     - West pins on M4 and M6 over the spine band and into the west margin, with at most about 60% of the edge tracks
-       used.
+     - West pins on M4 and M6 over a span centred on the spine, sized for a share of the tracks there.
      - first top floorplan, pin placement and global route with tile abstracts
    * - R9
      - The spine carries about 1,580 wires between the dispatcher and the first column, not 1,300. In a 63 um spine
        they took 91% of the usable M4 and M6 tracks before the grid and trunks.
      - high
-     - Spine of 85 um, tile core of 121 x 164 um and die of 541 x 433 um at 1.25 : 1.
+     - A spine sized from the crossing wires at a share of the M4 and M6 tracks, and the die derived from it and
+       the tile outline.
      - first top floorplan global route, with the spine's congestion by layer
    * - R10
      - In R0 or MY a bank's address, enable and clock pins lie at the top of its 42 um edge. In the north row this put
        them about 100 um from the window, beyond the distance that the grant loop allows.
      - medium
-     - North row placed R180 and MX, so that its pins face the band, at most about 70 um away.
+     - North row placed R180 and MX, so that its pins face the band.
      - placed tile, distance from the window flops to every bank's ``addr_in``, ``ce_in`` and ``we_in``, and the
        loop's slack at SS with all derates
    * - R11
      - The tile core was sized at exactly 52% of the synthesis area, but utilization is measured on the routed tile,
        where taps and repair, clock-tree and hold buffers add 5 to 10%. The tile would have reached about 54%.
      - medium
-     - Core sized from the synthesis area plus taps plus 10%.
+     - Core sized from the synthesis area with allowances for growth and taps.
      - the utilization script on the first routed tile
    * - R12
      - The IR split was set at 0.7 V typical. At 0.63 V the macros' fixed milliwatts draw 1.23 times the current, so a
        tile that met 0.6% at 0.7 V shows 0.74%.
      - medium
-     - The drop is judged at the slow corner, 3.8 mV in the tile and 8.8 mV at the top of 0.63 V.
+     - The drop is judged at the slow corner, and the shares of the two levels are set at 0.63 V.
      - static IR runs of both levels at SS and the script that sums the worst tile and top drops
    * - R13
      - The top's single clock trunk tapped the two feedthrough stages, which are ``fabric_clk`` sinks. A second trunk the
@@ -105,45 +106,55 @@ top bench runs are named by their ``+test`` names.
      - Two trunks, one for each clock, both counted in the spine's M6 budget.
      - top clock-tree run with both trunks, its trunk-layer report, the fabric skew between the two stages and the
        spine's congestion
-   * - S1
-     - Two builds into one bank word, back to back, could lose a bit when the second reads the word before the first has
-       written it back.
-     - high
-     - The write-back is captured at the end of the cycle after the grant, with the bit ORed combinationally into
-       ``rd_out``, and the bank grants nothing in that cycle.
-     - tile bench ``same_word``
-   * - S2
-     - No check of the sign-off command applies the 4% aging derate, so setup with aging was not signed off anywhere.
-     - high
-     - The project's own aged setup run at SS on extracted parasitics, for each level and flat, which reports the derate
-       in force.
-     - the aged setup scripts and their runs at both levels and flat
-   * - S3
-     - The top's IR run had no current for the eight tiles, so the top's drop left out most of the load.
-     - medium
-     - The top's run counts each tile with the power of that tile's own run, which is the sign-off default for a
-       hardened block.
-     - static IR run of the top, whose report shows the tiles' power
-   * - S4
-     - Gating the handshake outputs with an asynchronously asserted reset still let a transfer into logic that was being
-       reset, and put an asynchronous path on the ports.
-     - high
-     - Assertion is synchronized too. The port reset drops the handshake outputs first and the logic reset follows one
-       cycle later.
-     - top bench ``core_reset``, ``resets_min``
-   * - S5
-     - The drop along a tile's M6 straps between the top's via stacks was counted at neither level, because the tile's
-       run was fed over the whole straps.
-     - medium
-     - The tile's IR run is fed only at the via-stack points that the top places (``power.sources``).
-     - static IR run of the tile with those sources
-   * - S6
-     - The end of a tile's clear could not be seen by the top, and the initial credit counts were undefined.
-     - high
-     - Credit counters start at 0, each tile sends ``QUEUE_DEPTH`` credits after its clear, and ``tready`` waits for
-       all of them.
-     - top bench ``core_reset``, ``workload``
 
 R2 was found twice, once for ordinary operation and once for mode changes, and is listed once. The review also offered
 another fix for R1, distinct banks by construction (probe ``i`` uses bank ``b ^ i``). It was not taken, because the
 shorter pipeline already meets the latency limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Outcome
+     - Covered by
+   * - S1
+     - Two builds into one bank word, back to back, could lose a bit when the second reads the word before the first
+       has written it back.
+     - high
+     - Fixed. A build granted in cycle ``t`` has its write-back captured at the end of ``t + 1``, and the bank
+       grants nothing in ``t + 1``.
+     - tile bench ``same_word``
+   * - S2
+     - No check of the sign-off command applied the 4% aging derate, so setup with aging was signed off nowhere.
+     - high
+     - Fixed by the constraints. They source the long-life run-time file, so the slow corner's setup runs with the
+       late cell derate of 1.092, and the flat timing script reports the derate in force.
+     - sign-off setup at SS, flat timing report
+   * - S3
+     - The top's IR run had no current for the eight tiles, so the top's drop left out most of the load.
+     - medium
+     - Already handled. The top's run counts each tile with the power of that tile's own run, the sign-off default
+       for a hardened block.
+     - static IR run of the top
+   * - S4
+     - Gating the handshake outputs with an asynchronously asserted reset still let a transfer into logic that was
+       being reset, and put an asynchronous path on the ports.
+     - high
+     - Fixed. The reset is fully synchronized, the port reset acts first and the logic reset one cycle later.
+     - top bench ``core_reset``, ``resets_min``
+   * - S5
+     - The drop along a tile's M6 straps between the top's via stacks was counted at neither level, because the
+       tile's run was fed over the whole straps.
+     - medium
+     - Still open. The tile's IR run is to be fed only at the top's via stacks (``power.sources``), and no power-grid
+       run with those feed points has been made.
+     - static IR run of the tile with those sources
+   * - S6
+     - The end of a tile's clear could not be seen by the top, and the initial credit counts were undefined.
+     - high
+     - Fixed. The credit counters start at 0, each tile sends ``QUEUE_DEPTH`` credits after its clear, and ``tready``
+       waits for all of them.
+     - top bench ``core_reset``

@@ -168,8 +168,8 @@ ignored on a control beat.
 
 Control beats come in pairs. The ``n``-th control beat of stream 0 pairs with the ``n``-th control beat of stream 1,
 and a control beat waits in its stream's holding register until the other stream's control beat has arrived. The pair
-acts with stream 0's opcode. If stream 1's opcode differs, the mismatch flag is set for the current batch. The pair that
-ends a batch with a FLUSH counts in the batch it ends.
+acts with stream 0's opcode. If stream 1's opcode differs, the mismatch flag is set for the current batch. A
+mismatched pair whose stream 0 opcode is FLUSH sets the mismatch flag of the batch that it ends.
 
 Line output
 -----------
@@ -222,8 +222,9 @@ Feedthrough and scan
 ``ft_out_data`` shows after an edge the value that ``ft_in_data`` had before the previous edge, so a value takes
 exactly two ``fabric_clk`` edges from input to output. The feedthrough has no handshake and never stalls.
 
-``scan_en`` is 0 in functional operation. In the RTL the tiles' chain ports are wired through to ``scan_in[31:0]`` and
-``scan_out[31:0]``, and the top's own ``scan_out[37:32]`` are tied to 0 until the chains are stitched after placement.
+``scan_en`` is 0 in functional operation. Each tile chain runs from ``scan_in`` to ``scan_out`` through an AND with
+``scan_en`` at both ends, so in functional operation the tiles' chain inputs are 0 and ``scan_out[31:0]`` reads 0. The
+top's own chains are stitched after placement, and in the RTL ``scan_out[37:32]`` is tied to 0.
 
 Tile ports
 ----------
@@ -524,8 +525,8 @@ Core reset asserted
    * - 0, 1
      - the synchronizer passes the low level, and the ports still work
    * - 2
-     - a transfer can still take place at this edge, and after it ``s_row0_tready``, ``s_row1_tready`` and
-       ``m_line_tvalid`` are low
+     - a transfer can still take place at this edge, and from it on ``s_row0_tready``, ``s_row1_tready`` and
+       ``m_line_tvalid`` are low, that is from the third ``core_clk`` edge after ``core_rst_n`` falls
    * - 3 until release
      - the top's logic is in reset (the tiles from edge 4), and no transfer takes place on any core port
 
@@ -546,9 +547,9 @@ Core reset released
        low
    * - 4
      - the tiles leave reset and start their clear, 256 cycles
-   * - 260 to 300
-     - ``s_row0_tready`` and ``s_row1_tready`` rise once every tile has returned its ``QUEUE_DEPTH`` credits, not
-       before edge 260 and at the latest at edge 300
+   * - 273
+     - ``s_row0_tready`` and ``s_row1_tready`` rise, 272 cycles after the port reset has ended, once every tile has
+       cleared its filter and returned its ``QUEUE_DEPTH`` credits
 
 A beat held on ``s_row*_tvalid`` through the reset transfers at the first edge at which ``tready`` is high and is handled
 like any other. The filter is empty, so a probe in that first accepted beat finds no survivors. ``m_line_tvalid`` stays
