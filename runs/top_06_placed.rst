@@ -65,7 +65,7 @@ Run                                      placed     placed TNS   global     glob
 =======================================  =========  ===========  =========  ===========  ========
 first tile, committed constraints        -1161.0    -3,507,423   -1146.8    -3,508,077   3.2
 first tile, scan_en false paths          -344.8     -68,490      -304.1     -38,791      3.2
-depth 8 routed views, scan_en false     -282.2     -12,994      -261.9     -13,484      3.2
+depth 8 routed views, scan_en false      -282.2     -12,994      -261.9     -13,484      3.2
 second tile, committed constraints       -1234.0    -3,990,716   -1233.3    -4,087,379   3.4
 second tile, scan_en false paths         -270.5     -14,103      -268.9     -23,923      3.3
 =======================================  =========  ===========  =========  ===========  ========

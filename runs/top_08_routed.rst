@@ -8,21 +8,21 @@ functional (below), so the run was taken on past it with ``TOP_GRT_SETUP_FLOOR=-
 end. The committed gate stays at -20 ps. The same make call repeated on unchanged inputs rebuilt
 nothing, and a rebuild from the tree on gave the same figures.
 
-==============================================  ==============  ==============
-Figure                                          global route    final
-==============================================  ==============  ==============
-setup WNS, slow corner with ageing (ps)         -304.8          -268.8
-setup TNS, slow corner (ps)                     -5,781          -4,522
-functional setup WNS, slow corner (ps)          -101.7          -84.8
-hold WNS, fast corner (ps)                      10.7            10.4
-core skew through both levels, slow / fast (ps) 70.0 / 52.7     70.8 / 53.1
-fabric skew, slow / fast (ps)                   39.2 / 41.3     27.3 / 33.0
-clock pin slew, core / fabric, slow (ps)        34.3 / 28.7     31.9 / 28.0
-slew violations (worst, ps)                     7 (-10.3)       3 (-1.0)
-overflow                                        0
-router violations                                               0
-standard cells with taps, fill excluded (um2)   9,726.0         9,726.0
-==============================================  ==============  ==============
+===========================================================  ==============  ==============
+Figure                                                       global route    final
+===========================================================  ==============  ==============
+setup WNS, slow corner with ageing (ps)                      -304.8          -268.8
+setup TNS, slow corner (ps)                                  -5,781          -4,522
+functional setup WNS, slow corner (ps)                       -101.7          -84.8
+hold WNS, fast corner (ps)                                   10.7            10.4
+core skew through both levels, slow / fast (ps) 70.0 / 52.7  70.8 / 53.1
+fabric skew, slow / fast (ps)                                39.2 / 41.3     27.3 / 33.0
+clock pin slew, core / fabric, slow (ps)                     34.3 / 28.7     31.9 / 28.0
+slew violations (worst, ps)                                  7 (-10.3)       3 (-1.0)
+overflow                                                     0
+router violations                                                            0
+standard cells with taps, fill excluded (um2)                9,726.0         9,726.0
+===========================================================  ==============  ==============
 
 The final column uses one extraction read for each corner. "Functional" leaves out the paths through
 ``scan_en``, ``scan_in`` and ``scan_out``, which the flow times at 1 GHz because it leaves ``scan_en``
