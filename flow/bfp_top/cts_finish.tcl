@@ -98,7 +98,7 @@ proc delay_before {input count} {
         incr ::delay_index
         set buffer [insert_buffer -buffer_cell $::env(CLOCK_DELAY_CELL) -load_pins [list $pin] \
             -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $buffer_name \
-            -net_name $buffer_name]
+            -net_name ${buffer_name}_out]
         set_dont_touch $buffer
     }
     set_dont_touch $net

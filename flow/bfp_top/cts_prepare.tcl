@@ -47,13 +47,13 @@ proc trunk_run {driver name x y} {
             [expr {round($from_y + $share * ($y - $from_y))}]]
         [$repeater findITerm A] connect $net
         lappend ::trunk_wires $net
-        set net [new_net ${name}_repeater$piece]
+        set net [new_net ${name}_repeater${piece}_out]
         [$repeater findITerm Y] connect $net
     }
     set inst [trunk_cell $name $x $y]
     [$inst findITerm A] connect $net
     lappend ::trunk_wires $net
-    set output [new_net $name]
+    set output [new_net ${name}_out]
     [$inst findITerm Y] connect $output
     list $output [list $x $y]
 }
