@@ -1,4 +1,4 @@
-include = "signoff/bfp_tile.limits.toml"
+include = ["signoff/bfp_tile.limits.toml", "signoff/bfp_tile.sources.toml"]
 design = "designs/bfp_tile.json"
 
 [files]

@@ -33,6 +33,11 @@ export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/macros.tcl
 export TAPCELL_TCL = $(DESIGN_DIR)/taps.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
+# The top meets the tile's M6 supply pins only at its M7 via stacks, at these x from the tile's left
+# edge in every orientation: a VDD strap at each, with its VSS strap 0.64 um east. Over the line
+# buffers they stand closer, since those draw the most current.
+export TILE_STACKS_VDD = 2.70 13.50 24.30 35.10 45.90 56.70 67.50 78.30 85.40 94.30 103.50 110.70 121.50
+export TILE_STACKS_VSS = 3.34 14.14 24.94 35.74 46.54 57.34 68.14 78.94 86.04 94.94 104.14 111.34 122.14
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
