@@ -46,7 +46,9 @@
       "+test=partial",
       "+test=control",
       "+test=reset",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=dense",
+      "+test=buffers"
     ]
   },
   "spec": "doc/spec.rst",

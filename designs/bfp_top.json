@@ -71,7 +71,9 @@
       "+test=resets_min",
       "+test=feedthrough",
       "+test=status",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=dense",
+      "+test=buffers"
     ]
   },
   "spec": "doc/spec.rst",
