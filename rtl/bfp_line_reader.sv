@@ -99,7 +99,9 @@ module bfp_line_reader
 
   assign select_counts = load_marker | port_clear;
   assign beat_data = select_counts ? HALF_BITS'(marker_counts) : half_data;
-  assign beat_user = port_clear ? '0 : load_marker ? USER_BITS'(1 << USER_END_MARKER) : half_user;
+  // The sideband is zero in every cycle that loads no beat, so that line_user is never unknown while
+  // line_valid is low, before the first read has set the partition and slot registers.
+  assign beat_user = (port_clear | ~load) ? '0 : load_marker ? USER_BITS'(1 << USER_END_MARKER) : half_user;
 
   // skid entry, filled when a beat arrives while the port is stalled
   logic                        skid_clk;
