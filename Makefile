@@ -84,3 +84,4 @@ ci-early-bfp_top: $(BUILD)/bfp_top/synth/bfp_top.v
 	$(call signoff_run,signoff/bfp_top.toml,$(SIGNOFF_OUT)/ci_bfp_top_early,--early $<)
 ci: longlife ci-bench-bfp_tile ci-bench-bfp_top tile-place tile-check tile-prove ci-early-bfp_tile ci-early-bfp_top
 	@echo "ci: all checks passed"
+include scripts/checks.mk

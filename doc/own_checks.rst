@@ -1,0 +1,108 @@
+Own checks
+==========
+
+The sign-off command judges each level on its own. The checks below cover what it does not measure: the scan
+chains as shifted through the layout's netlist, the known state of the control outputs after reset, and the targets
+that belong to the block as a whole (SLVT share, channels, flat timing across the hierarchy and the shared IR-drop
+budget). They live in ``scripts/``, and ``scripts/checks.mk`` gives each a make target. ``make own-checks`` runs them
+all. Every check exits non-zero on a miss, and also when an input, a report or a section of it is missing or a line
+can't be parsed.
+
+The checks read the final layouts of both levels (``build/bfp_tile/final/bfp_tile.def`` and
+``build/bfp_top/final/bfp_top.def``), the tile's abstract and the extracted parasitics of the flow. A netlist of each
+layout is written by the router (``scripts/write_netlist.tcl``), without fill, decap and tap cells. A placed top can
+stand in for the final one while the top is not routed: ``CHECK_TOP_LAYOUT`` names its DEF, and with
+``CHECK_TOP_SPEF_KIND=estimate`` the top's wires are timed from a placement estimate, which flat timing then lists as
+not checked.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 40 26
+
+   * - Script
+     - Target
+     - Check
+     - Limit
+   * - ``scan_shift.py``
+     - ``check-scan-tile``, ``check-scan-top``
+     - Traces every chain in the netlist from ``scan_out[n]`` back to ``scan_in[n]``, through buffers, inverters,
+       gates that ``scan_en`` opens (the AND at the top's tile scan outputs) and the tiles' own chains. The
+       simulator then shifts a random pattern into every chain with ``scan_en`` at 1 and the kit's cell models, and
+       the pattern must come out at exactly the traced length, with the polarity of its scan flip-flops and
+       inverters (``SDFH`` has only ``QN``). Every scan flip-flop must be on exactly one chain.
+     - length and polarity exact, every chain
+   * - ``xcheck_tile_tb.sv``, ``xcheck_top_tb.sv``
+     - ``check-xcheck-tile``, ``check-xcheck-top``
+     - Four-state run of the RTL from all X, with the project's macro and clock-gate models. Reset is held for the
+       minimum length (4 cycles of each clock) with no traffic, and data inputs are unknown while not valid. The
+       control outputs are then checked in every cycle (``in_credit``, ``line_valid``, ``line_user`` of the tile;
+       ``s_row*_tready``, ``m_line_tvalid``, ``m_line_tlast``, ``m_line_tuser``, ``m_line_tkeep`` of the top). The
+       first beat taken after reset is a probe, which must give no line and a marker or status beat with known data
+       and no survivor, as design review cases R6 and R7 require.
+     - no unknown bit from the end of reset, at the tile until 600 cycles after the probe, at the top for at least 600
+       cycles and until the status beat
+   * - ``slvt_share.py``
+     - ``check-slvt``
+     - SLVT cells over all standard cells of each level's final DEF or netlist, and of the block of eight tiles and
+       the top. Fill, decap and tap cells and macros are not counted.
+     - 28%
+   * - ``channel_widths.py``
+     - ``check-channels``
+     - East-west gaps between neighbouring tiles of each row in the top's DEF, with the tile's size from its LEF. The
+       spine height between the rows is reported.
+     - 12 um
+   * - ``flat_timing.tcl``
+     - ``check-flat-timing``
+     - Flat timing in OpenSTA: both netlists linked at the top, each tile's SPEF read under its instance, the top's
+       constraints with the tiles' derates on their macros, one session for each mode (``func``, ``shift``) and
+       corner (SS, FF). Reports setup and hold WNS and TNS, the derates as set, and the derate in force on data cells,
+       measured on the 50 worst paths (more where these hold no cell) against each arc's unscaled delay. The aged
+       late derate must be in force at SS and absent at FF (design review case S2). Skew is the spread of the clock
+       arrival over every flip-flop of both levels, for each clock. OpenSTA passes no edge through a clock gate whose
+       enable is held at 1, so the shift sessions leave ``scan_en`` free rather than at 1, which also times the
+       functional paths at the shift period. A flip-flop that still gets no clock edge is listed as not checked.
+     - WNS at least 0, late data derate 1.092 at SS and 1.05 at FF, early derate 0.95, skew at most 100 ps
+   * - ``ir_sum.py``
+     - ``check-ir``
+     - Sum of the worst static drop of the tile and of the top (figure ``ir_drop_mv`` of each level's sign-off
+       report, the worse of its two rails). The top's figure is its worst drop anywhere, which bounds its drop at
+       the tile pins. Both configurations must take the drop at SS. The drop of each rail is reported.
+     - 12.6 mV (2% of 0.63 V)
+
+Without a top layout, flat timing times the tile alone with its own constraints, and the SLVT share reports the tile
+alone. Both then fail, and name what they could not check.
+
+Seen to fail
+------------
+
+Each check was run once on a bad input, which is kept outside the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Script
+     - Bad input and result
+   * - ``scan_shift.py``
+     - Tile netlist with the scan input of one flip-flop tied to 0. Chain 3 was reported broken (it ends on the
+       constant), the pattern never arrived at ``scan_out[3]``, and 1,265 flip-flops were on no chain.
+   * - ``xcheck_top_tb.sv``
+     - Row input whose ``s_tready`` keeps its value in reset. Both ``tready`` outputs were unknown in 3 cycles after
+       reset.
+   * - ``xcheck_tile_tb.sv``
+     - The current tile RTL: ``line_user[6:0]`` leaves reset unknown while ``line_valid`` is 0, in 857 of 860
+       cycles. This is a miss of the design, not a planted fault.
+   * - ``slvt_share.py``
+     - Tile DEF with every buffer and inverter renamed to its SLVT twin: 48.7% in the tile and 39.4% in the block.
+       A DEF with a master of no known library stopped the script.
+   * - ``channel_widths.py``
+     - An earlier placed top read with a tile abstract 119.7 um wide: channels of 14.2 um.
+   * - ``flat_timing.tcl``
+     - Tile constraints whose long-life set-up lacks the aging derate: the late derate in force at SS read 1.05
+       instead of 1.092.
+   * - ``ir_sum.py``
+     - Reports of 4.0 and 9.0 mV: 13.0 mV in sum. A sign-off report in which ``ir`` did not run, and a missing
+       report, were listed as misses with no sum.

@@ -1,0 +1,94 @@
+# own checks of both levels, beside the sign-off command
+.PHONY: own-checks check-netlist-tile check-netlist-top check-scan-tile check-scan-top check-xcheck-tile \
+	check-xcheck-top check-slvt check-channels check-flat-timing check-ir
+
+CHECKS := $(BUILD)/checks
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# limits: SLVT share in percent, channel width in um, static drop of both levels at SS in mV (2% of 0.63 V)
+SLVT_LIMIT := 28
+CHANNEL_LIMIT := 12
+IR_SUM_LIMIT := 12.6
+
+# final layouts and parasitics of both levels
+# A placed top can stand in for the final one: CHECK_TOP_LAYOUT=its DEF and CHECK_TOP_SPEF_KIND=estimate,
+# which times the top's wires from the placement.
+CHECK_TILE_LAYOUT ?= $(BUILD)/bfp_tile/final/bfp_tile.def
+CHECK_TILE_LEF ?= $(BUILD)/bfp_tile/views/bfp_tile.lef
+CHECK_TILE_LIB ?= $(BUILD)/bfp_tile/views/bfp_tile_slow.lib
+CHECK_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
+CHECK_TOP_LAYOUT ?= $(BUILD)/bfp_top/final/bfp_top.def
+CHECK_TOP_SPEF_KIND ?= extracted
+CHECK_TOP_SPEF ?= $(if $(filter estimate,$(CHECK_TOP_SPEF_KIND)),$(CHECKS)/bfp_top/bfp_top_estimate.spef,$(TOP_RESULTS)/6_final.spef)
+CHECK_TOP_EXISTS := $(wildcard $(CHECK_TOP_LAYOUT))
+
+own-checks: check-scan-tile check-scan-top check-xcheck-tile check-xcheck-top check-slvt check-channels \
+	check-flat-timing check-ir
+
+# netlists of the layouts, written by the router without fill, decap and tap cells
+check-netlist-tile:
+	mkdir -p $(CHECKS)/bfp_tile
+	NETLIST_DESIGN=$(CHECK_TILE_LAYOUT) NETLIST_OUT=$(CHECKS)/bfp_tile/bfp_tile.v \
+		$(call pnr_run,scripts/write_netlist.tcl,$(CHECKS)/bfp_tile/netlist.log) \
+		|| { tail -20 $(CHECKS)/bfp_tile/netlist.log; exit 1; }
+check-netlist-top:
+	mkdir -p $(CHECKS)/bfp_top
+	NETLIST_DESIGN=$(CHECK_TOP_LAYOUT) NETLIST_OUT=$(CHECKS)/bfp_top/bfp_top.v NETLIST_BLOCK_LEFS=$(CHECK_TILE_LEF) \
+		$(if $(filter estimate,$(CHECK_TOP_SPEF_KIND)),NETLIST_ESTIMATE_SPEF=$(CHECK_TOP_SPEF) NETLIST_BLOCK_LIBS=$(CHECK_TILE_LIB)) \
+		$(call pnr_run,scripts/write_netlist.tcl,$(CHECKS)/bfp_top/netlist.log) \
+		|| { tail -20 $(CHECKS)/bfp_top/netlist.log; exit 1; }
+
+# scan shift through every chain, with the kit's cell models
+# $(call scan_shift,TOP,NETLISTS,WORK)
+scan_shift = python3 scripts/scan_shift.py prepare --top $(1) $(addprefix --netlist ,$(2)) \
+	$(addprefix --macro ,macros/fakeram_256x64.sv macros/fakeregfile_64x64.sv) \
+	--models $(CHECK_PLATFORM)/verilog/stdcell --clock-gate tb/models/ICGx1_ASAP7_75t_R.sv --work $(3) && \
+	status=0 && { $(call simulate_gates,$(3)/files.f,scan_shift_tb,1) > $(3)/simulation.log 2>&1 || status=$$?; } && \
+	python3 scripts/scan_shift.py judge --work $(3) --log $(3)/simulation.log --status $$status
+check-scan-tile: check-netlist-tile
+	$(call scan_shift,bfp_tile,$(CHECKS)/bfp_tile/bfp_tile.v,$(CHECKS)/scan_bfp_tile)
+check-scan-top: check-netlist-tile check-netlist-top
+	$(call scan_shift,bfp_top,$(CHECKS)/bfp_tile/bfp_tile.v $(CHECKS)/bfp_top/bfp_top.v,$(CHECKS)/scan_bfp_top)
+
+# four-state run of the RTL from all X through a reset of the minimum length
+# $(call xcheck,LEVEL,SOURCES)
+XCHECK_MODELS := macros/fakeram_256x64.sv macros/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
+xcheck = test -n "$(strip $(2))" || { echo "xcheck: no RTL sources of the $(1)"; exit 1; }; \
+	mkdir -p $(CHECKS)/xcheck_$(1) && printf '%s\n' $(2) $(XCHECK_MODELS) scripts/xcheck_$(1)_tb.sv > $(CHECKS)/xcheck_$(1)/files.f && \
+	status=0 && { $(call simulate,$(CHECKS)/xcheck_$(1)/files.f,xcheck_$(1)_tb,1) > $(CHECKS)/xcheck_$(1)/simulation.log 2>&1 \
+		|| status=$$?; } && \
+	{ grep "xcheck:" $(CHECKS)/xcheck_$(1)/simulation.log || true; } && \
+	test $$status -eq 0 && grep -q "^xcheck: end" $(CHECKS)/xcheck_$(1)/simulation.log
+check-xcheck-tile:
+	$(call xcheck,tile,$(TILE_RTL))
+check-xcheck-top:
+	$(call xcheck,top,$(TOP_RTL))
+
+# SLVT share of each level and of the block of eight tiles and the top
+check-slvt:
+	python3 scripts/slvt_share.py --tile $(CHECK_TILE_LAYOUT) --top $(CHECK_TOP_LAYOUT) --tiles 8 --limit $(SLVT_LIMIT)
+
+# channels between neighbouring tiles of a row, and the spine between the rows
+check-channels:
+	python3 scripts/channel_widths.py --top $(CHECK_TOP_LAYOUT) --lef $(CHECK_TILE_LEF) --limit $(CHANNEL_LIMIT)
+
+# flat timing across the hierarchy, one session for each mode and corner
+# Without a top layout the tile is timed alone, which the report lists as not checked.
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+check-flat-timing: $(addprefix $(CHECKS)/flat/,$(addsuffix .rpt,$(FLAT_SESSIONS)))
+	cat $^
+	! grep -H "^\(MISS\|NOT CHECKED\)" $^
+$(CHECKS)/flat/%.rpt: check-netlist-tile $(if $(CHECK_TOP_EXISTS),check-netlist-top) FORCE
+	mkdir -p $(CHECKS)/flat
+	rm -f $@
+	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$@ \
+		FLAT_TILE_NETLIST=$(CHECKS)/bfp_tile/bfp_tile.v FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
+		$(if $(CHECK_TOP_EXISTS),FLAT_TOP_NETLIST=$(CHECKS)/bfp_top/bfp_top.v FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
+			FLAT_TOP_SPEF_KIND="$(subst estimate,placement estimate,$(CHECK_TOP_SPEF_KIND))") \
+		$(call timing_run,scripts/flat_timing.tcl,$(CHECKS)/flat/$*.log) || true
+	test -s $@ || { grep "flat_timing" $(CHECKS)/flat/$*.log; tail -5 $(CHECKS)/flat/$*.log; exit 1; }
+
+# static drop of the tile and of the top, from their sign-off runs
+check-ir:
+	python3 scripts/ir_sum.py --tile-report $(SIGNOFF_OUT)/bfp_tile/report.json --top-report $(SIGNOFF_OUT)/bfp_top/report.json \
+		--tile-limits signoff/bfp_tile.limits.toml --top-limits signoff/bfp_top.limits.toml --corner SS --limit $(IR_SUM_LIMIT)

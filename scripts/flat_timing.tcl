@@ -1,0 +1,236 @@
+proc fail {message} {
+    puts stderr "flat_timing: $message"
+    exit 1
+}
+
+proc setting {name {default ""}} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    if {$default ne ""} { return $default }
+    fail "$name is not set"
+}
+
+set mode [setting FLAT_MODE]
+set corner [setting FLAT_CORNER]
+set report_file [setting FLAT_REPORT]
+set tile_netlist [setting FLAT_TILE_NETLIST]
+set tile_spef [setting FLAT_TILE_SPEF]
+if {$mode ni {func shift}} { fail "unknown mode $mode" }
+if {$corner ni {SS FF}} { fail "unknown corner $corner" }
+set top_netlist ""
+set top_spef ""
+if {[info exists ::env(FLAT_TOP_NETLIST)]} { set top_netlist $::env(FLAT_TOP_NETLIST) }
+if {[info exists ::env(FLAT_TOP_SPEF)]} { set top_spef $::env(FLAT_TOP_SPEF) }
+set top_spef_kind [setting FLAT_TOP_SPEF_KIND extracted]
+foreach file [concat $tile_netlist $tile_spef $top_netlist $top_spef] {
+    if {![file isfile $file]} { fail "no file $file" }
+}
+
+set limits [dict create skew_ps 100.0 aged_derate 1.092 plain_derate 1.05 early_derate 0.95 tolerance 0.005]
+set misses {}
+set unchecked {}
+set lines {}
+proc note {text} {
+    lappend ::lines $text
+    puts "flat_timing: $text"
+}
+
+# libraries of the corner, every threshold flavour, and the macros' typical-only views
+set library_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+foreach flavour {RVT LVT SLVT} {
+    foreach library [list AO_${flavour}_${corner}_nldm_211120.lib.gz INVBUF_${flavour}_${corner}_nldm_220122.lib.gz \
+            OA_${flavour}_${corner}_nldm_211120.lib.gz SIMPLE_${flavour}_${corner}_nldm_211120.lib.gz \
+            SEQ_${flavour}_${corner}_nldm_220123.lib] {
+        if {![file isfile $library_dir/asap7sc7p5t_$library]} { fail "no library asap7sc7p5t_$library" }
+        read_liberty $library_dir/asap7sc7p5t_$library
+    }
+}
+foreach macro {fakeram_256x64 fakeregfile_64x64} {
+    read_liberty $library_dir/$macro.lib
+}
+
+# netlists of both levels
+read_verilog $tile_netlist
+if {$top_netlist ne ""} {
+    read_verilog $top_netlist
+    link_design bfp_top
+    set tiles {}
+    foreach inst [get_cells *] {
+        if {[get_property $inst ref_name] eq "bfp_tile"} { lappend tiles [get_full_name $inst] }
+    }
+    set tiles [lsort -dictionary $tiles]
+    if {[llength $tiles] != 8} { fail "the top holds [llength $tiles] tiles, not 8" }
+    set level bfp_top
+} else {
+    link_design bfp_tile
+    set tiles {}
+    set level bfp_tile
+    lappend unchecked "the top: no top netlist, so the tile is timed alone with its own constraints"
+}
+
+# parasitics, each tile's under its instance
+foreach tile $tiles {
+    read_spef -path $tile $tile_spef
+}
+if {$top_netlist eq ""} {
+    read_spef $tile_spef
+} elseif {$top_spef eq ""} {
+    lappend unchecked "top wires: no parasitics for the top, whose nets are timed without wires"
+} else {
+    read_spef $top_spef
+    if {$top_spef_kind ne "extracted"} {
+        lappend unchecked "top wires: parasitics are a $top_spef_kind, not extracted from a routed top"
+    }
+}
+
+# constraints of the mode and corner, port budgets against the built tree
+# Every set_timing_derate of the constraints is recorded on its way in, for the report.
+set derates {}
+rename set_timing_derate flat_set_timing_derate
+proc set_timing_derate {args} {
+    set words [lmap word $args {
+        expr {[string match _*_p_* $word] ? "\[[join [lmap object $word { get_name $object }]]\]" : $word}
+    }]
+    lappend ::derates [join $words]
+    uplevel 1 [list flat_set_timing_derate {*}$args]
+}
+set ::env(SIGNOFF_MODE) $mode
+set ::env(SIGNOFF_CORNER) $corner
+set ::clock_tree_built 1
+read_sdc [setting FLAT_SDC constraints/$level.sdc]
+set_propagated_clock [all_clocks]
+
+# OpenSTA passes no edge through a clock gate whose enable is held at 1, so shift mode would leave the
+# registers behind the gates untimed. scan_en is left free instead, which times the functional paths
+# at the shift period too.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    note "shift: scan_en left free, so that the registers behind clock gates are clocked"
+}
+
+# The tiles' derates on their typical-only macros are not in the top's constraints. They are taken
+# from the tile's constraints, read in an interpreter of their own that passes on only derates on
+# library cells, since the rest of that file constrains the tile's own ports.
+if {$top_netlist ne ""} {
+    interp create tile_constraints
+    tile_constraints eval { proc unknown {args} { return "" } }
+    interp alias tile_constraints get_lib_cells {} get_lib_cells
+    proc tile_derate {args} {
+        if {[string match _*_p_LibertyCell [lindex $args end]]} { uplevel #0 [list set_timing_derate {*}$args] }
+    }
+    interp alias tile_constraints set_timing_derate {} tile_derate
+    tile_constraints eval [list source [setting FLAT_TILE_SDC constraints/bfp_tile.sdc]]
+    interp delete tile_constraints
+}
+
+# slack
+proc ui {seconds} { format %.2f [sta::time_sta_ui $seconds] }
+foreach {check side} {setup max hold min} {
+    set worst [ui [sta::worst_slack_cmd $side]]
+    set total [ui [sta::total_negative_slack_cmd $side]]
+    note [format "%-5s WNS %9s ps  TNS %11s ps" $check $worst $total]
+    if {$worst < 0} { lappend misses "$check WNS $worst ps" }
+}
+
+# derate in force on data cells of the worst paths, against the unscaled delay of each arc
+# Hold paths that end on a scan input often hold no cell at all, so the search widens until it finds some.
+proc arc_ratios {side} {
+    foreach count {50 500 5000} {
+        with_output_to_variable text [list report_checks -path_delay $side -group_path_count $count -format full \
+            -fields {input_pin} -digits 5]
+        set ratios {}
+        set previous ""
+        foreach line [split $text \n] {
+            if {![regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+([v^])\s+(\S+)\s+\((\S+)\)} $line -> delay arrival edge pin cell]} {
+                set previous ""
+                continue
+            }
+            if {$previous ne "" && [llength $ratios] < 400} {
+                lassign $previous from_pin from_edge
+                set inst [file dirname $pin]
+                if {$inst eq [file dirname $from_pin] && [string match {*_ASAP7_75t_*} $cell] && ![regexp {^(SDFH|DFF|ICG)} $cell]} {
+                    with_output_to_variable arcs [list report_dcalc -from $from_pin -to $pin -$side -digits 5]
+                    set head "[file tail $from_pin] $from_edge -> [file tail $pin] $edge"
+                    set at [string first $head $arcs]
+                    if {$at >= 0 && [regexp {Delay = (-?[0-9.]+)} [string range $arcs $at end] -> unscaled] && $unscaled > 1.0} {
+                        lappend ratios [expr {$delay / $unscaled}]
+                    }
+                }
+            }
+            set previous [list $pin $edge]
+        }
+        if {[llength $ratios]} { return [list $count $ratios] }
+    }
+    return [list $count {}]
+}
+
+proc middle {values} {
+    set sorted [lsort -real $values]
+    lindex $sorted [expr {[llength $sorted] / 2}]
+}
+
+lassign [arc_ratios max] late_paths late
+lassign [arc_ratios min] early_paths early
+if {![llength $late] || ![llength $early]} { fail "no data cell arc on the $late_paths worst setup or $early_paths worst hold paths" }
+set late_factor [middle $late]
+set early_factor [middle $early]
+note [format "late derate on data cells %.4f (%d arcs of the %d worst setup paths, %.4f to %.4f)" $late_factor \
+    [llength $late] $late_paths [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+note [format "early derate on data cells %.4f (%d arcs of the %d worst hold paths, %.4f to %.4f)" $early_factor \
+    [llength $early] $early_paths [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$early]]
+set expected_late [dict get $limits [expr {$corner eq "SS" ? "aged_derate" : "plain_derate"}]]
+if {abs($late_factor - $expected_late) > [dict get $limits tolerance]} {
+    lappend misses [format "late derate in force %.4f, not %.4f" $late_factor $expected_late]
+}
+if {abs($early_factor - [dict get $limits early_derate]) > [dict get $limits tolerance]} {
+    lappend misses [format "early derate in force %.4f, not %.4f" $early_factor [dict get $limits early_derate]]
+}
+foreach derate $derates {
+    note "derate set by $derate"
+}
+
+# skew per domain over every flip-flop of both levels, from the rising edge at each clock pin
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set latencies {}
+    set unclocked 0
+    foreach pin [all_registers -rise_clock $name -clock_pins -edge_triggered] {
+        if {![regexp {^(SDFH|DFF)} [get_property [$pin instance] ref_name]]} continue
+        set arrivals [lmap side {max min} { get_property $pin arrival_${side}_rise }]
+        if {[llength [lsearch -all -not -regexp $arrivals {^-?[0-9.]+(e[-+]?[0-9]+)?$}]]} {
+            incr unclocked
+            continue
+        }
+        dict lappend latencies max [lindex $arrivals 0]
+        dict lappend latencies min [lindex $arrivals 1]
+    }
+    # OpenSTA passes no edge through a clock gate whose enable the mode holds at 1, as scan_en does in shift.
+    if {$unclocked} {
+        lappend unchecked "$name skew: $unclocked flip-flops get no clock edge in this session, behind clock gates held open"
+    }
+    if {![dict exists $latencies max]} {
+        lappend misses "$name reaches no flip-flop"
+        continue
+    }
+    set late_spread [expr {[tcl::mathfunc::max {*}[dict get $latencies max]] - [tcl::mathfunc::min {*}[dict get $latencies max]]}]
+    set early_spread [expr {[tcl::mathfunc::max {*}[dict get $latencies min]] - [tcl::mathfunc::min {*}[dict get $latencies min]]}]
+    set skew [expr {max($late_spread, $early_spread)}]
+    note [format "%s skew %.1f ps over %d flip-flops (latency %.1f to %.1f ps, late)" $name $skew \
+        [llength [dict get $latencies max]] [tcl::mathfunc::min {*}[dict get $latencies max]] \
+        [tcl::mathfunc::max {*}[dict get $latencies max]]]
+    if {$skew > [dict get $limits skew_ps]} { lappend misses [format "%s skew %.1f ps above %.0f ps" $name $skew [dict get $limits skew_ps]] }
+}
+
+# report
+foreach miss $misses {
+    note "MISS $miss"
+}
+foreach item $unchecked {
+    note "NOT CHECKED $item"
+}
+note "$level $mode $corner: [llength $misses] misses, [llength $unchecked] not checked"
+set channel [open $report_file w]
+puts $channel [join $lines \n]
+close $channel
+if {[llength $misses]} { exit 1 }
+if {[llength $unchecked]} { exit 2 }
+exit 0
