@@ -85,3 +85,21 @@ ci-early-bfp_top: $(BUILD)/bfp_top/synth/bfp_top.v
 ci: longlife ci-bench-bfp_tile ci-bench-bfp_top tile-place tile-check tile-prove ci-early-bfp_tile ci-early-bfp_top
 	@echo "ci: all checks passed"
 include scripts/checks.mk
+
+# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and constraints
+HANDOFF := $(BUILD)/handoff
+views: tile tile-views top
+	mkdir -p $(HANDOFF)/bfp_tile $(HANDOFF)/bfp_top $(HANDOFF)/constraints
+	cp $(BUILD)/bfp_tile/final/bfp_tile.gds $(BUILD)/bfp_tile/views/bfp_tile.lef $(BUILD)/bfp_tile/views/bfp_tile_*.lib $(HANDOFF)/bfp_tile/
+	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/bfp_tile/bfp_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/bfp_tile/bfp_tile.spef
+	cp $(BUILD)/bfp_top/final/bfp_top.gds $(HANDOFF)/bfp_top/
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/bfp_top/bfp_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/bfp_top/bfp_top.spef
+	cp constraints/bfp_tile.sdc constraints/bfp_top.sdc $(BUILD)/longlife/bfp_tile.tcl $(BUILD)/longlife/bfp_top.tcl $(HANDOFF)/constraints/
+
+# every level from the RTL to GDS, the whole sign-off of each, the tile first, then the own checks
+signoff: longlife tile tile-views tile-reports top top-reports
+	$(call signoff_run,signoff/bfp_tile.toml,$(SIGNOFF_OUT)/bfp_tile,)
+	$(call signoff_run,signoff/bfp_top.toml,$(SIGNOFF_OUT)/bfp_top,)
+	$(MAKE) own-checks
