@@ -47,3 +47,4 @@ top_08a,bfp_top,global route,-304.8,-5781.1,10.7,0,,9726.0,fa65996,stopped by th
 top_08b,bfp_top,final,-268.8,-4521.7,10.4,0,0,9726.0,fa65996,taken past the gate; functional WNS -84.8 ps; trunk report passes with 4136 um on M6 and 3436 um on M7
 top_09,bfp_top,final,24.9,0.0,9.7,0,0,10424.5,535d725,column-0 chain node and gated scan inputs; flow-only setup exceptions on scan paths; core skew through both levels 65.9 ps; 3 slew misses of at most 2.3 ps
 tile_13,bfp_tile,final,31.7,0.0,9.6,0,0,4398,fa65996,power grid for fixed via stacks; sign-off drop 0.357% VDD and 0.363% VSS at 63.96 mW fed at 832 stack points; 0.487% and 0.420% with the specification's macro powers
+tile_14,bfp_tile,placement,55.8,0.0,,,,,5e6ba4b,grant loop slack at SS 55.8 ps into bank 3 addr_in[1] (also the tile WNS); every bank pin within 37.6 um of a window register; window centroid 118.4 to 121.6 um from bank 7; fails with a 10 um reach

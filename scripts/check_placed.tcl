@@ -130,6 +130,82 @@ set clock_x [um [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
 set middle_x [um [expr {([$die xMin] + [$die xMax]) / 2}]]
 if {abs($clock_x - $middle_x) > 5.0} { miss [format "clock pin %.1f um from the middle of the edge" [expr {$clock_x - $middle_x}]] }
 
+# bank pins: address and enables of every bank within reach of the probe window's registers
+set reach [expr {[info exists ::env(MACRO_PIN_REACH_UM)] ? $::env(MACRO_PIN_REACH_UM) : 70}]
+set window_points {}
+foreach inst [$block getInsts] {
+    if {![string match window.* [$inst getName]] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend window_points [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set window_count [expr {[llength $window_points] / 2}]
+set banks [lmap inst $macros { expr {[[$inst getMaster] getName] eq "fakeram_256x64" ? $inst : [continue]} }]
+if {$window_count == 0} {
+    miss "no window registers found"
+} elseif {[llength $banks] != 8} {
+    miss "[llength $banks] banks of fakeram_256x64, planned 8"
+} else {
+    set sum_x 0
+    set sum_y 0
+    foreach {x y} $window_points {
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set centroid_x [expr {$sum_x / $window_count}]
+    set centroid_y [expr {$sum_y / $window_count}]
+    puts [format "window: %d registers, centroid at (%.1f, %.1f) um" $window_count [um $centroid_x] [um $centroid_y]]
+    foreach bank $banks {
+        set bank_name [string map {\\ ""} [$bank getName]]
+        set pin_count 0
+        set worst_nearest -1
+        set worst_pin ""
+        set centroid_low ""
+        set centroid_high 0
+        foreach iterm [$bank getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![regexp {^(addr_in\[[0-9]+\]|ce_in|we_in)$} $pin]} continue
+            set shape [$iterm getBBox]
+            set pin_x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set pin_y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            set nearest ""
+            foreach {x y} $window_points {
+                set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+                if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+            }
+            set to_centroid [expr {abs($centroid_x - $pin_x) + abs($centroid_y - $pin_y)}]
+            if {$nearest > $worst_nearest} {
+                set worst_nearest $nearest
+                set worst_pin $pin
+            }
+            if {$centroid_low eq "" || $to_centroid < $centroid_low} { set centroid_low $to_centroid }
+            if {$to_centroid > $centroid_high} { set centroid_high $to_centroid }
+            incr pin_count
+        }
+        if {$pin_count != 10} {
+            miss "bank $bank_name has $pin_count address and enable pins, expected 10"
+            continue
+        }
+        set text [format "bank %s (%s): nearest window register at most %.1f um (%s), centroid %.1f to %.1f um, limit %s um" \
+            $bank_name [$bank getOrient] [um $worst_nearest] $worst_pin [um $centroid_low] [um $centroid_high] $reach]
+        if {[um $worst_nearest] > $reach} { miss $text } else { pass $text }
+    }
+
+    # loop slack at the slow corner, reported only
+    estimate_parasitics -placement
+    set loop_pins {}
+    foreach pattern {addr_in* ce_in we_in} {
+        lappend loop_pins {*}[get_pins -of_objects [get_cells -filter "ref_name == fakeram_256x64" *] -filter "lib_pin_name =~ $pattern"]
+    }
+    set loop_ends [find_timing_paths -path_delay max -corner slow -to $loop_pins -sort_by_slack -group_path_count 1]
+    if {[llength $loop_pins] != 80 || ![llength $loop_ends]} {
+        miss "[llength $loop_ends] setup paths to [llength $loop_pins] bank address and enable pins, planned 80 pins"
+    } else {
+        report_checks -path_delay max -corner slow -to $loop_pins -format full_clock_expanded -fields {slew cap fanout} -digits 1
+        set loop_end [lindex $loop_ends 0]
+        puts [format "loop slack at the slow corner: %.1f ps at %s" [get_property $loop_end slack] [get_full_name [get_property $loop_end endpoint]]]
+    }
+}
+
 # supplies: every cell's supply pins on a supply net, and the pins on the top layer
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
