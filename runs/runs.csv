@@ -48,3 +48,4 @@ top_08b,bfp_top,final,-268.8,-4521.7,10.4,0,0,9726.0,fa65996,taken past the gate
 top_09,bfp_top,final,24.9,0.0,9.7,0,0,10424.5,535d725,column-0 chain node and gated scan inputs; flow-only setup exceptions on scan paths; core skew through both levels 65.9 ps; 3 slew misses of at most 2.3 ps
 tile_13,bfp_tile,final,31.7,0.0,9.6,0,0,4398,fa65996,power grid for fixed via stacks; sign-off drop 0.357% VDD and 0.363% VSS at 63.96 mW fed at 832 stack points; 0.487% and 0.420% with the specification's macro powers
 tile_14,bfp_tile,placement,55.8,0.0,,,,,5e6ba4b,grant loop slack at SS 55.8 ps into bank 3 addr_in[1] (also the tile WNS); every bank pin within 37.6 um of a window register; window centroid 118.4 to 121.6 um from bank 7; fails with a 10 um reach
+top_10,bfp_top,final,45.2,0.0,9.6,0,0,10312.6,cc52d79,tile with the stack-fed grid and the zeroed line sideband; M7 stack pairs over every tile; core skew through both levels 75.6 ps; no slew miss
