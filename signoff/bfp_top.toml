@@ -1,4 +1,4 @@
-include = "signoff/bfp_top.limits.toml"
+include = ["signoff/bfp_top.limits.toml", "signoff/bfp_top.sources.toml"]
 design = "designs/bfp_top.json"
 patience = 3
 
