@@ -12,8 +12,10 @@ synthesize = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTHESIS) --run-record $(2)/synth.
 # $(call layout,LEVEL,WORK,TARGETS): OpenROAD-flow-scripts on the router, from the synthesized netlist
 # The netlist and constraints are copied in as the flow's synthesis results, which -o keeps make from redoing.
 # -o matches only the flow's own spelling of a target, so the work folder is passed as an absolute path.
+# The flow runs one step at a time: some of its steps write a second result that no rule names, which a
+# parallel make looks for too early.
 layout_results = $(2)/results/asap7/$(1)/base
-layout = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(abspath $(2)) \
+layout = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(abspath $(2)) \
 	OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(TOOL_THREADS) \
 	-o $(abspath $(call layout_results,$(1),$(2)))/1_2_yosys.v \
 	-o $(abspath $(call layout_results,$(1),$(2)))/1_2_yosys.sdc $(3)
