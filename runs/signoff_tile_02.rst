@@ -29,5 +29,7 @@ power (mW)                           63.9             64.0
 ==================================== ================ ================
 
 The pending list was emptied and the run repeated, so that the top's levels check finds a passing run of the tile on the
-same GDS and RTL. Figures that touch the macros are estimates, because the macros have typical-only views, and the
+same GDS and RTL. The repeated run ended with ``SIGNOFF PASS bfp_tile: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults`` and the record check passed its 15 figures; its verdict lines are in
+``runs/excerpts/signoff_bfp_tile.txt``. Figures that touch the macros are estimates, because the macros have typical-only views, and the
 macros' Liberty clock-pin energy is most of the tile's power.
