@@ -30,6 +30,12 @@ model = ["macros/fakeram_256x64.sv"]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
+# Batches end at a flush command, so the row streams' framing carries no meaning for the block.
+[[allow]]
+what = "unread_input"
+names = ["s_row0_tlast", "s_row1_tlast"]
+reason = "the specification leaves TLAST of the row streams unused: batches end at a flush command"
+
 # the raw resets reach only the first stage of their domain's synchronizer
 [[crossing]]
 scheme = "reset"
