@@ -149,9 +149,9 @@ shorter pipeline already meets the latency limit.
      - The drop along a tile's M6 straps between the top's via stacks was counted at neither level, because the
        tile's run was fed over the whole straps.
      - medium
-     - Still open. The tile's IR run is to be fed only at the top's via stacks (``power.sources``), and no power-grid
-       run with those feed points has been made.
-     - static IR run of the tile with those sources
+     - Fixed. The tile's IR run is fed only at the 832 points where the top's M7 via stacks meet its M6 straps
+       (``power.sources``, generated from the stack positions), and the top's grid fails when a point has no stack.
+     - run tile_13 and the tile's sign-off ir check (0.359%)
    * - S6
      - The end of a tile's clear could not be seen by the top, and the initial credit counts were undefined.
      - high
