@@ -16,8 +16,9 @@ west edge, the line output leaving on the east. The routed tile of the same buil
 
 The tile `bfp_tile` is signed off: its whole sign-off run at commit 3c4d531 gives SIGNOFF PASS (verdict lines in
 `runs/excerpts/signoff_bfp_tile.txt`). The top `bfp_top`, and so the block, is **not signed off**: its whole run at the
-same commit failed gate-level simulation and static IR drop, and the items that stay open stand in `signoff/pending`
-with their figures (run record `runs/signoff_top_01.rst`). The RTL is frozen at commit cc52d79; later RTL changes need a
+same commit failed gate-level simulation, static IR drop and, on an unread TLAST input since allowed in its
+configuration, structure; its DRC check had not finished when the run was recorded, so DRC of the top is unchecked. The
+items that stay open stand in `signoff/pending` with their figures (run record `runs/signoff_top_01.rst`). The RTL is frozen at commit cc52d79; later RTL changes need a
 reason from a report, a review or a failing test.
 
 | Target | Limit | Tile | Top and block | Source |
