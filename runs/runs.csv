@@ -49,3 +49,6 @@ top_09,bfp_top,final,24.9,0.0,9.7,0,0,10424.5,535d725,column-0 chain node and ga
 tile_13,bfp_tile,final,31.7,0.0,9.6,0,0,4398,fa65996,power grid for fixed via stacks; sign-off drop 0.357% VDD and 0.363% VSS at 63.96 mW fed at 832 stack points; 0.487% and 0.420% with the specification's macro powers
 tile_14,bfp_tile,placement,55.8,0.0,,,,,5e6ba4b,grant loop slack at SS 55.8 ps into bank 3 addr_in[1] (also the tile WNS); every bank pin within 37.6 um of a window register; window centroid 118.4 to 121.6 um from bank 7; fails with a 10 um reach
 top_10,bfp_top,final,45.2,0.0,9.6,0,0,10312.6,cc52d79,tile with the stack-fed grid and the zeroed line sideband; M7 stack pairs over every tile; core skew through both levels 75.6 ps; no slew miss
+signoff_tile_01,bfp_tile,sign-off,44.2,0.0,9.8,0,0,4267.3,d5ff164,whole run; mutants 23 of 30 and IR drop 1.89% failed
+signoff_tile_02,bfp_tile,sign-off,41.2,0.0,7.9,0,0,4307.9,3c4d531,whole run SIGNOFF PASS; record of 15 figures
+signoff_top_01,bfp_top,sign-off,,,,0,,,3c4d531,whole run up to drc; slack passed; structure (TLAST allow since added); gatesim and IR drop 4.74% open; drc unfinished
