@@ -51,4 +51,4 @@ tile_14,bfp_tile,placement,55.8,0.0,,,,,5e6ba4b,grant loop slack at SS 55.8 ps i
 top_10,bfp_top,final,45.2,0.0,9.6,0,0,10312.6,cc52d79,tile with the stack-fed grid and the zeroed line sideband; M7 stack pairs over every tile; core skew through both levels 75.6 ps; no slew miss
 signoff_tile_01,bfp_tile,sign-off,44.2,0.0,9.8,0,0,4267.3,d5ff164,whole run; mutants 23 of 30 and IR drop 1.89% failed
 signoff_tile_02,bfp_tile,sign-off,41.2,0.0,7.9,0,0,4307.9,3c4d531,whole run SIGNOFF PASS; record of 15 figures
-signoff_top_01,bfp_top,sign-off,,,,0,,,3c4d531,whole run up to drc; slack passed; structure (TLAST allow since added); gatesim and IR drop 4.74% open; drc unfinished
+signoff_top_01,bfp_top,sign-off,64.3,0.0,9.2,0,906,9777.7,3c4d531,whole run; 25 checks pass; gatesim, IR drop 4.74%, drc M4.W.3 (906), record and structure (TLAST, since allowed) fail

@@ -16,15 +16,16 @@ west edge, the line output leaving on the east. The routed tile of the same buil
 
 The tile `bfp_tile` is signed off: its whole sign-off run at commit 3c4d531 gives SIGNOFF PASS (verdict lines in
 `runs/excerpts/signoff_bfp_tile.txt`). The top `bfp_top`, and so the block, is **not signed off**: its whole run at the
-same commit failed gate-level simulation, static IR drop and, on an unread TLAST input since allowed in its
-configuration, structure; its DRC check had not finished when the run was recorded, so DRC of the top is unchecked. The
-items that stay open stand in `signoff/pending` with their figures (run record `runs/signoff_top_01.rst`). The RTL is frozen at commit cc52d79; later RTL changes need a
+same commit passed 25 checks, among them slack (+64.3 ps setup at SS, +9.2 ps hold at FF), clocks, equivalence, LVS
+and levels, and failed gate-level simulation, static IR drop, DRC (one rule at the north tiles' pin edge), the record,
+and, on an unread TLAST input since allowed in its configuration, structure. The items that stay open stand in
+`signoff/pending` with their figures (run record `runs/signoff_top_01.rst`). The RTL is frozen at commit cc52d79; later RTL changes need a
 reason from a report, a review or a failing test.
 
 | Target | Limit | Tile | Top and block | Source |
 |---|---|---|---|---|
-| Setup at SS, aged | slack >= 0 at 1.0 GHz | +41.2 ps | pass (flow +45.2 ps) | sign-off slack |
-| Hold at FF, unaged | slack >= 0 | +7.9 ps | pass (flow +9.6 ps) | sign-off slack |
+| Setup at SS, aged | slack >= 0 at 1.0 GHz | +41.2 ps | +64.3 ps | sign-off slack |
+| Hold at FF, unaged | slack >= 0 | +7.9 ps | +9.2 ps | sign-off slack |
 | Flat timing across both levels, SS / FF | slack >= 0 | | setup +41.4 / +269.9 ps, hold +26.9 / +8.5 ps | scripts/flat_timing.tcl |
 | Aging derate in force at SS | 1.05 x 1.04 | 1.092 | 1.092 | scripts/flat_timing.tcl |
 | Tile throughput | >= 0.9 tuples/cycle | 1.00 | | tile bench, workload |
@@ -37,6 +38,7 @@ reason from a report, a review or a failing test.
 | Static IR drop at SS | tile 0.6%, top 1.4% | pass (0.359%, 2.26 mV) | **4.74% / 4.62%, open** | sign-off ir |
 | IR sum at the tile pins | <= 12.6 mV | | **32.2 mV (2.26 + 29.9), open** | scripts/ir_sum.py |
 | Gate-level simulation | every run, every start | pass | **open** | sign-off gatesim |
+| DRC | no marker beyond a stock block's | pass | **M4.W.3 at 906 places, open** | sign-off drc |
 | Latency, tile input to line buffer | <= 9 cycles | 7 | | tile assertion |
 | Feedthrough | exactly 2 fabric cycles | | 2 | top bench, feedthrough |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
