@@ -65,7 +65,17 @@ module bfp_bloom_bank
     .read_data  (read_data)
   );
 
-  clear_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The assertions judge the state only once the reset has been seen low: from a random start the
+  // reset can read high before the first reset reaches this module.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  clear_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(clear_active && (grant_valid || write_back)));
 
 endmodule

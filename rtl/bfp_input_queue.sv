@@ -164,9 +164,19 @@ module bfp_input_queue
   assign offer_opcode = control_entry[3:0];
   assign offer_valid = control_occupied | input_valid;
 
-  occupied_matches_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The assertions judge the state only once the reset has been seen low: from a random start the
+  // reset can read high before the first reset reaches this module.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  occupied_matches_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     occupied == (count != '0) && control_occupied == occupied && control_select == read_select);
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(push && !pop && count == OCCUPANCY_BITS'(DEPTH)));
 
 endmodule

@@ -55,9 +55,19 @@ module bfp_line_queue
   assign head_valid = (count != '0);
   assign {head_partition, head_buffer, head_last} = entry[read_pointer];
 
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The assertions judge the state only once the reset has been seen low: from a random start the
+  // reset can read high before the first reset reaches this module.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(push_valid && !pop && count == OCCUPANCY_BITS'(DEPTH)));
-  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(pop && !head_valid));
 
 endmodule

@@ -148,7 +148,17 @@ module bfp_line_reader
     {line_user, line_data} <= line_ready ? next_beat : stall_beat;
   end
 
-  no_load_into_full_skid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The assertions judge the state only once the reset has been seen low: from a random start the
+  // reset can read high before the first reset reaches this module.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_load_into_full_skid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(load && skid_valid));
 
 endmodule

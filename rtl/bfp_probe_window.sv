@@ -241,19 +241,29 @@ module bfp_probe_window
 
   assign empty = ~|valid;
 
+  // The assertions judge the state only once the reset has been seen low: from a random start the
+  // reset can read high before the first reset reaches this module.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // invariants
   for (genvar b = 0; b < BANKS; b++) begin : g_check
-    one_grant_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    one_grant_per_bank: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       (grant[b] & (grant[b] - 1'b1)) == '0);
-    grant_when_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    grant_when_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       grant_valid[b] == |grant[b]);
-    no_grant_in_write_back: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    no_grant_in_write_back: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
       !(bank_blocked[b] && grant_valid[b]));
   end
 
-  issue_only_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  issue_only_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (issue & ~pending) == '0);
-  insert_into_free_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  insert_into_free_slot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     (allocate & valid) == '0);
 
 endmodule

@@ -160,13 +160,23 @@ module bfp_scatter
     end
   end
 
-  no_write_to_busy_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The assertions judge the state only once the reset has been seen low: from a random start the
+  // reset can read high before the first reset reaches this module.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  no_write_to_busy_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(|write_enable && busy[held_partition][held_current]));
-  no_flush_of_busy_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  no_flush_of_busy_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(flush_push && busy[flush_partition][flush_current]));
-  flush_when_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  flush_when_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(flush_valid && held_valid));
-  release_of_busy_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  release_of_busy_buffer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(release_valid && !busy[release_partition][release_buffer]));
 
 endmodule

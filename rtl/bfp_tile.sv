@@ -283,7 +283,17 @@ module bfp_tile #(
     end
   end
 
-  lone_key_latency: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1)
+  // The assertions judge the state only once the reset has been seen low: from a random start the
+  // reset can read high before the first reset reaches this module.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  lone_key_latency: assert property (@(posedge core_clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(lone_key && lone_edges == 4'd9 && !(window_empty && scatter_idle)));
 
 endmodule

@@ -153,11 +153,21 @@ module bfp_tile_ctrl
     end
   end
 
-  one_credit_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The assertions judge the state only once the reset has been seen low: from a random start the
+  // reset can read high before the first reset reaches this module.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_credit_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(take && state == STATE_CREDIT));
-  counts_settled_at_marker: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  counts_settled_at_marker: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(marker_sent && (probe_taken || survivor_carry || probe_carry)));
-  control_when_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  control_when_drained: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     !(state != STATE_IDLE && !drained));
 
 endmodule
