@@ -99,7 +99,17 @@ views: tile tile-views top
 	cp constraints/bfp_tile.sdc constraints/bfp_top.sdc $(BUILD)/longlife/bfp_tile.tcl $(BUILD)/longlife/bfp_top.tcl $(HANDOFF)/constraints/
 
 # every level from the RTL to GDS, the whole sign-off of each, the tile first, then the own checks
-signoff: longlife tile tile-views tile-reports top top-reports
+# The committed IR-drop feed points are generated from the routed DEFs; they must match the layout
+# that sign-off reads, else the generators are to be run again and their output committed.
+sources-check: tile top
+	mkdir -p $(BUILD)/checks
+	python3 signoff/bfp_tile_sources.py $(BUILD)/bfp_tile/final/bfp_tile.def $(BUILD)/checks/bfp_tile.sources.toml
+	cmp signoff/bfp_tile.sources.toml $(BUILD)/checks/bfp_tile.sources.toml || \
+		{ echo "signoff/bfp_tile.sources.toml does not match the routed tile: run signoff/bfp_tile_sources.py"; exit 1; }
+	python3 signoff/bfp_top_sources.py $(BUILD)/bfp_top/final/bfp_top.def $(BUILD)/checks/bfp_top.sources.toml
+	cmp signoff/bfp_top.sources.toml $(BUILD)/checks/bfp_top.sources.toml || \
+		{ echo "signoff/bfp_top.sources.toml does not match the routed top: run signoff/bfp_top_sources.py"; exit 1; }
+signoff: longlife tile tile-views tile-reports top top-reports sources-check
 	$(call signoff_run,signoff/bfp_tile.toml,$(SIGNOFF_OUT)/bfp_tile,)
 	$(call signoff_run,signoff/bfp_top.toml,$(SIGNOFF_OUT)/bfp_top,)
 	$(MAKE) own-checks

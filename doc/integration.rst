@@ -18,7 +18,7 @@ Power
 -----
 
 The block is fed at a bump array on its M9 mesh. The bumps of each rail stand 43.2 um apart in both directions, and the
-other rail's bumps are offset by half a pitch, so that every second M9 strap of a rail carries a bump every 43.2 um. Each
+other rail's bumps are offset by half a pitch, so that every fourth M9 strap of a rail carries a bump every 43.2 um. Each
 bump is a pad of 16 um over its strap. The sign-off IR run of the top is fed at exactly these points, and each tile counts
 with its own sign-off run's power. The tile is fed only where the top's M7 via stacks meet its M6 straps, at the
 tile-relative positions listed in the tile's configuration, so that the drop along the tile's straps is counted in the

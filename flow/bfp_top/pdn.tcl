@@ -5,15 +5,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails and straps of the spine, channels and margins, under an M8 and M9 mesh over the whole die
-# The M7 straps also cross the tiles, whose M6 supply pins they meet.
+# The M7 straps also cross the tiles, whose M6 supply pins they meet. The spine's row registers draw
+# 2 to 3 W/mm2, as much as a tile, so its M5 straps stand as close as the tile's, a pair every 2.7 um,
+# and its M6 straps every 5.4 um, which leaves the spine's east-west wires most of M6: at 10.8 and
+# 21.6 um the thin M1 and M2 rails between them dropped 30 mV at the west end.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.096 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 6.0
+# M8 and M9 are thin in this kit (0.4 ohm a square), so their straps are near the widest allowed (2 um)
+# and stand a pair every 10.8 um; the bumps land on every fourth strap of a rail.
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.0 -pitch 10.8 -offset 6.0
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.0 -pitch 10.8 -offset 6.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -80,6 +85,8 @@ proc check_tile_stacks {args} {
                     }
                 }
             }
+            # one row for each strap, of which the pins are stretches under the stacks
+            set rows [lsort -unique -integer $rows]
             if {![llength $rows]} { lappend missing "[$inst getName] has no M6 pin on $net_name" }
             foreach x [tile_stacks $net_name] {
                 set point_x [expr {$left + round($x * [$block getDbUnitsPerMicron])}]
