@@ -3,7 +3,7 @@ SYNTHESIS ?= gatesyn
 PLACE_AND_ROUTE ?= $(shell command -v laypnr)
 SIMULATOR ?= poppy
 EQUIVALENCE ?= eqcheck
-TOOL_THREADS ?= 4
+TOOL_THREADS ?= 8
 
 # $(call synthesize,LEVEL,FOLDER[,SOURCES]): netlist FOLDER/LEVEL.v, cell counts, stages for equivalence
 # The run record turns a constraint that fails to read into exit code 2.
