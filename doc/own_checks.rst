@@ -71,6 +71,12 @@ Checks
        report, the worse of its two rails). The top's figure is its worst drop anywhere, which bounds its drop at
        the tile pins. Both configurations must take the drop at SS. The drop of each rail is reported.
      - 12.6 mV (2% of 0.63 V)
+   * - ``bfp_tile_sources.py``, ``bfp_top_sources.py`` (in ``signoff/``)
+     - ``sources-check``
+     - The IR-drop feed points that the sign-off configurations include are generated from the routed DEFs and
+       committed. The check generates them again from the present layouts and compares them byte for byte, so that
+       sign-off never feeds a grid at points of an older layout. ``make signoff`` runs it first.
+     - identical files
 
 Without a top layout, flat timing times the tile alone with its own constraints, and the SLVT share reports the tile
 alone. Both then fail, and name what they could not check.
@@ -103,6 +109,9 @@ Each check was run once on a bad input, which is kept outside the repository.
    * - ``flat_timing.tcl``
      - Tile constraints whose long-life set-up lacks the aging derate: the late derate in force at SS read 1.05
        instead of 1.092.
+   * - ``sources-check``
+     - The top's committed feed points of the 21.6 um M9 mesh against the routed top with the 10.8 um mesh: the files
+       differed at line 5 and the target stopped.
    * - ``ir_sum.py``
      - Reports of 4.0 and 9.0 mV: 13.0 mV in sum. A sign-off report in which ``ir`` did not run, and a missing
        report, were listed as misses with no sum.
