@@ -52,3 +52,6 @@ top_10,bfp_top,final,45.2,0.0,9.6,0,0,10312.6,cc52d79,tile with the stack-fed gr
 signoff_tile_01,bfp_tile,sign-off,44.2,0.0,9.8,0,0,4267.3,d5ff164,whole run; mutants 23 of 30 and IR drop 1.89% failed
 signoff_tile_02,bfp_tile,sign-off,41.2,0.0,7.9,0,0,4307.9,3c4d531,whole run SIGNOFF PASS; record of 15 figures
 signoff_top_01,bfp_top,sign-off,64.3,0.0,9.2,0,906,9777.7,3c4d531,whole run; 25 checks pass; gatesim, IR drop 4.74%, drc M4.W.3 (906), record and structure (TLAST, since allowed) fail
+tile_15,bfp_tile,final,31.2,0.0,10.3,0,,4429.6,a5556f2,line-buffer M5 straps 0.12 um in pairs every 0.54 um (M4.W.3); supply pins at the 13 via-stack pairs only
+signoff_tile_03,bfp_tile,sign-off,33.1,0.0,8.5,0,0,4333.4,a5556f2,whole run SIGNOFF PASS; IR 0.485% (3.05 mV); record of 13 figures
+top_11,bfp_top,final,45.5,0.0,9.4,0,0,10518.0,a5556f2,spine M5 every 2.7 um and M6 every 5.4 um; M8/M9 1.8 um in pairs every 10.8 um; tile pins at the stacks; estimated drop 0.73%
