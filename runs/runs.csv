@@ -55,3 +55,4 @@ signoff_top_01,bfp_top,sign-off,64.3,0.0,9.2,0,906,9777.7,3c4d531,whole run; 25 
 tile_15,bfp_tile,final,31.2,0.0,10.3,0,,4429.6,a5556f2,line-buffer M5 straps 0.12 um in pairs every 0.54 um (M4.W.3); supply pins at the 13 via-stack pairs only
 signoff_tile_03,bfp_tile,sign-off,33.1,0.0,8.5,0,0,4333.4,a5556f2,whole run SIGNOFF PASS; IR 0.485% (3.05 mV); record of 13 figures
 top_11,bfp_top,final,45.5,0.0,9.4,0,0,10518.0,a5556f2,spine M5 every 2.7 um and M6 every 5.4 um; M8/M9 1.8 um in pairs every 10.8 um; tile pins at the stacks; estimated drop 0.73%
+signoff_top_02,bfp_top,sign-off,51.8,0.0,5.8,0,0,9983.1,80898c6,whole run SIGNOFF PASS (29 checks); IR 0.74% / 0.86%; no M4.W.3; gatesim 22 of 22; record of 14 figures

@@ -9,36 +9,36 @@ tiles (`bfp_tile`, instances `u_tile0` to `u_tile7`) under one top (`bfp_top`).
 
 ![Routed top](runs/pictures/bfp_top.png)
 
-The routed top of run top_10: eight tiles in two rows of four around the central spine, row streams entering on the
-west edge, the line output leaving on the east. The routed tile of the same build is in `runs/pictures/bfp_tile.png`.
+The routed top of run top_11: eight tiles in two rows of four around the central spine, row streams entering on the
+west edge, the line output leaving on the east. The routed tile of run tile_15 is in `runs/pictures/bfp_tile.png`.
 
 ## Status
 
-The tile `bfp_tile` is signed off: its whole sign-off run at commit 3c4d531 gives SIGNOFF PASS (verdict lines in
-`runs/excerpts/signoff_bfp_tile.txt`). The top `bfp_top`, and so the block, is **not signed off**: its whole run at the
-same commit passed 25 checks, among them slack (+64.3 ps setup at SS, +9.2 ps hold at FF), clocks, equivalence, LVS
-and levels, and failed gate-level simulation, static IR drop, DRC (one rule at the north tiles' pin edge), the record,
-and, on an unread TLAST input since allowed in its configuration, structure. The items that stay open stand in
-`signoff/pending` with their figures (run record `runs/signoff_top_01.rst`). The RTL is frozen at commit cc52d79; later RTL changes need a
-reason from a report, a review or a failing test.
+Both levels are signed off. The tile's whole sign-off run (signoff_tile_03) and the top's (signoff_top_02, commit
+80898c6) each end in SIGNOFF PASS; their verdict lines are in `runs/excerpts/` and their figures in
+`runs/signoff.csv`. `make signoff` from a fresh clone of commit 80898c6 rebuilt both levels to identical DEFs and passed
+every check but the top's record, which then had no committed top row (now committed). The RTL was frozen at commit
+cc52d79; the one later RTL change (commit 0acd5fb) guards the tile's assertions until a reset has been seen, for a
+failing gate-level run, and leaves the netlist unchanged. Later RTL changes need a reason from a report, a review or a
+failing test. `signoff/pending` holds no sign-off item.
 
 | Target | Limit | Tile | Top and block | Source |
 |---|---|---|---|---|
-| Setup at SS, aged | slack >= 0 at 1.0 GHz | +41.2 ps | +64.3 ps | sign-off slack |
-| Hold at FF, unaged | slack >= 0 | +7.9 ps | +9.2 ps | sign-off slack |
-| Flat timing across both levels, SS / FF | slack >= 0 | | setup +41.4 / +269.9 ps, hold +26.9 / +8.5 ps | scripts/flat_timing.tcl |
+| Setup at SS, aged | slack >= 0 at 1.0 GHz | +33.1 ps | +51.8 ps | sign-off slack |
+| Hold at FF, unaged | slack >= 0 | +8.5 ps | +5.8 ps | sign-off slack |
+| Flat timing across both levels, SS / FF | slack >= 0 | | setup +31.8 / +293.4 ps, hold +31.8 / +7.3 ps | scripts/flat_timing.tcl |
 | Aging derate in force at SS | 1.05 x 1.04 | 1.092 | 1.092 | scripts/flat_timing.tcl |
 | Tile throughput | >= 0.9 tuples/cycle | 1.00 | | tile bench, workload |
 | Block throughput | >= 7.2 tuples/cycle | | 8.00 | top bench, workload |
-| Tile utilization | 52% | 50.71% | | scripts/utilization.tcl |
-| Skew per domain, through both levels | <= 100 ps | 24 to 33 ps | core 78.2, fabric 50.0 ps | scripts/flat_timing.tcl |
+| Tile utilization | 52% | 50.83% | | scripts/utilization.tcl |
+| Skew per domain, through both levels | <= 100 ps | 24 to 35 ps | core 77.1, fabric 52.3 ps | scripts/flat_timing.tcl |
 | Clock trunks | tile M5-M6, top M6-M7 | none below M5 | none below M6 | scripts/clock_trunk_layers.tcl |
-| Channels between tiles | <= 12 um | | 11.61 um | scripts/channel_widths.py |
+| Channels between tiles | <= 12 um | | 11.99 um | scripts/channel_widths.py |
 | SLVT share | <= 28% of cells | 0% | 0% | scripts/slvt_share.py |
-| Static IR drop at SS | tile 0.6%, top 1.4% | pass (0.359%, 2.26 mV) | **4.74% / 4.62%, open** | sign-off ir |
-| IR sum at the tile pins | <= 12.6 mV | | **32.2 mV (2.26 + 29.9), open** | scripts/ir_sum.py |
-| Gate-level simulation | every run, every start | pass | **open** | sign-off gatesim |
-| DRC | no marker beyond a stock block's | pass | **M4.W.3 at 906 places, open** | sign-off drc |
+| Static IR drop at SS | tile 0.6%, top 1.4% | 0.391% / 0.485% (3.05 mV) | 0.74% / 0.86% (5.43 mV) | sign-off ir |
+| IR sum at the tile pins | <= 12.6 mV | | 8.48 mV (3.05 + 5.43) | scripts/ir_sum.py |
+| Gate-level simulation | every run, every start | pass | pass | sign-off gatesim |
+| DRC | no marker beyond a stock block's | pass (47 of 234 windows) | pass (536 of 2,679 windows) | sign-off drc |
 | Latency, tile input to line buffer | <= 9 cycles | 7 | | tile assertion |
 | Feedthrough | exactly 2 fabric cycles | | 2 | top bench, feedthrough |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
@@ -48,8 +48,12 @@ reason from a report, a review or a failing test.
 | Cells, synthesized | 48,000 / 28,000 | 17,220 | 19,244 | sign-off size |
 
 Figures that pass through the SRAM macros (slack, power, IR drop) are estimates, because the macros have typical-only
-views. Most of the tile's 64 mW is the macros' Liberty clock-pin energy, on top of the specification's 1.2 mW and 1.0 mW
-per macro, and the top's drop counts each tile at that power.
+views. Most of the tile's 64 mW is the macros' Liberty clock-pin energy (44.7 mW), to which the sign-off configuration
+adds the specification's 1.2 mW and 1.0 mW per macro rather than putting them in its place; the top's drop counts each
+tile at that power, so the IR figures are pessimistic against the specification's macro powers. DRC runs on a sample
+of windows, as the sign-off command draws them; the rest of each die is unchecked. Two mutants survive the top's
+benches (both in the tile controller's status counts, `rtl/bfp_tile_ctrl.sv` line 121); the bars allow them, and
+better tests for them are still to be written.
 
 ## Using the repository
 
@@ -59,7 +63,7 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the tile's flow through
 placement, the placed-tile check, equivalence of the placed netlist with the RTL, and the early sign-off runs of both
-levels (13 minutes on this machine).
+levels (10 minutes on this machine).
 `make signoff` rebuilds every level from the RTL to GDS and runs the whole sign-off. Other targets: `synth`,
 `tile-place`, `tile`, `tile-views`, `tile-reports`, `top-synth`, `top-place`, `top`, `top-reports`, `own-checks`
 (the project's own checks of what the sign-off command does not measure) and `views` (the hand-off views).
