@@ -73,7 +73,8 @@
       "+test=status",
       "+test=mixed",
       "+test=dense",
-      "+test=buffers"
+      "+test=buffers",
+      "+test=long_batch"
     ]
   },
   "spec": "doc/spec.rst",
