@@ -56,3 +56,5 @@ tile_15,bfp_tile,final,31.2,0.0,10.3,0,,4429.6,a5556f2,line-buffer M5 straps 0.1
 signoff_tile_03,bfp_tile,sign-off,33.1,0.0,8.5,0,0,4333.4,a5556f2,whole run SIGNOFF PASS; IR 0.485% (3.05 mV); record of 13 figures
 top_11,bfp_top,final,45.5,0.0,9.4,0,0,10518.0,a5556f2,spine M5 every 2.7 um and M6 every 5.4 um; M8/M9 1.8 um in pairs every 10.8 um; tile pins at the stacks; estimated drop 0.73%
 signoff_top_02,bfp_top,sign-off,51.8,0.0,5.8,0,0,9983.1,80898c6,whole run SIGNOFF PASS (29 checks); IR 0.74% / 0.86%; no M4.W.3; gatesim 22 of 22; record of 14 figures
+signoff_tile_04,bfp_tile,sign-off,33.1,0.0,8.5,0,0,4333.4,4623828,make signoff from a fresh clone; DEF identical to tile_15; SIGNOFF PASS (29 checks); record of 15 items passes
+signoff_top_03,bfp_top,sign-off,51.8,0.0,5.8,0,0,9983.1,4623828,make signoff from a fresh clone; DEF identical to top_11; SIGNOFF PASS (30 checks); long_batch bench run; mutants 30/30 and 19/20; own checks pass

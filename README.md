@@ -14,13 +14,14 @@ west edge, the line output leaving on the east. The routed tile of run tile_15 i
 
 ## Status
 
-Both levels are signed off. The tile's whole sign-off run (signoff_tile_03) and the top's (signoff_top_02, commit
-80898c6) each end in SIGNOFF PASS; their verdict lines are in `runs/excerpts/` and their figures in
-`runs/signoff.csv`. `make signoff` from a fresh clone of commit 80898c6 rebuilt both levels to identical DEFs and passed
-every check but the top's record, which then had no committed top row (now committed). The RTL was frozen at commit
-cc52d79; the one later RTL change (commit 0acd5fb) guards the tile's assertions until a reset has been seen, for a
-failing gate-level run, and leaves the netlist unchanged. Later RTL changes need a reason from a report, a review or a
-failing test. `signoff/pending` holds no sign-off item.
+Both levels are signed off. `make signoff` from a fresh clone of commit 4623828, with an empty build folder, rebuilt
+both levels to the same DEFs as the main build, ran the whole sign-off of the tile (SIGNOFF PASS, 29 checks, run
+signoff_tile_04) and of the top (SIGNOFF PASS, 30 checks, run signoff_top_03), and then the project's own
+checks, which all passed; the table below comes from that run. Its verdict lines are in `runs/excerpts/`, its figures in
+`runs/signoff.csv` and its record in `runs/signoff_clean_01.rst`. The RTL was frozen at commit cc52d79; the one later
+RTL change (commit 0acd5fb) guards the tile's assertions until a reset has been seen, for a failing gate-level run,
+and leaves the netlist unchanged. Later RTL changes need a reason from a report, a review or a failing test.
+`signoff/pending` holds no sign-off item.
 
 | Target | Limit | Tile | Top and block | Source |
 |---|---|---|---|---|
@@ -41,7 +42,7 @@ failing test. `signoff/pending` holds no sign-off item.
 | DRC | no marker beyond a stock block's | pass (47 of 234 windows) | pass (536 of 2,679 windows) | sign-off drc |
 | Latency, tile input to line buffer | <= 9 cycles | 7 | | tile assertion |
 | Feedthrough | exactly 2 fabric cycles | | 2 | top bench, feedthrough |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 | Coverage, lines and branches | >= 90% | pass | pass | sign-off coverage |
 | Scan shift through every chain | all chains | 4 of 4 | 38 of 38 | scripts/scan_shift.py |
 | Four-state reset, no unknown control output | none | pass | pass | scripts/xcheck_*_tb.sv |
@@ -51,9 +52,12 @@ Figures that pass through the SRAM macros (slack, power, IR drop) are estimates,
 views. Most of the tile's 64 mW is the macros' Liberty clock-pin energy (44.7 mW), to which the sign-off configuration
 adds the specification's 1.2 mW and 1.0 mW per macro rather than putting them in its place; the top's drop counts each
 tile at that power, so the IR figures are pessimistic against the specification's macro powers. DRC runs on a sample
-of windows, as the sign-off command draws them; the rest of each die is unchecked. Two mutants survive the top's
-benches (both in the tile controller's status counts, `rtl/bfp_tile_ctrl.sv` line 121); the bars allow them, and
-better tests for them are still to be written.
+of windows, as the sign-off command draws them; the rest of each die is unchecked. One mutant survives the top's
+benches: bit 18 of a tile's probe count stuck at 1 (`rtl/bfp_tile_ctrl.sv` line 121). No test at the top can catch it, since the top reads only the survivor half of each tile's end marker
+(`rtl/bfp_output.sv` line 134), never puts a marker's data on a line, and counts the probes of the status beat from its
+own dispatch events; the tile's probe count is therefore unused logic inside the top, and only the tile's own bench
+judges it. The sign-off command's proof did not settle it on the whole top, so it counts as a survivor, which the bars
+allow. The top bench's long_batch run (one batch of 528,000 surviving probes) takes about 25 of the bench's 30 seconds.
 
 ## Using the repository
 
@@ -63,10 +67,11 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the tile's flow through
 placement, the placed-tile check, equivalence of the placed netlist with the RTL, and the early sign-off runs of both
-levels (10 minutes on this machine).
-`make signoff` rebuilds every level from the RTL to GDS and runs the whole sign-off. Other targets: `synth`,
-`tile-place`, `tile`, `tile-views`, `tile-reports`, `top-synth`, `top-place`, `top`, `top-reports`, `own-checks`
-(the project's own checks of what the sign-off command does not measure) and `views` (the hand-off views).
+levels (13 minutes on this machine, beside a sign-off run).
+`make signoff` rebuilds every level from the RTL to GDS and runs the whole sign-off of both levels and the own checks
+(2 hours on this machine). Other targets: `synth`, `tile-place`, `tile`, `tile-views`, `tile-reports`, `top-synth`,
+`top-place`, `top`, `top-reports`, `own-checks` (the project's own checks of what the sign-off command does not
+measure) and `views` (the hand-off views).
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS signs a level
 off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Verilator, Yosys, KLayout, Tcl and
