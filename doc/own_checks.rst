@@ -71,6 +71,18 @@ Checks
        report, the worse of its two rails). The top's figure is its worst drop anywhere, which bounds its drop at
        the tile pins. Both configurations must take the drop at SS. The drop of each rail is reported.
      - 12.6 mV (2% of 0.63 V)
+   * - ``clock_trunk_layers.tcl``
+     - ``tile-reports``, ``top-reports``
+     - Clock wire length by layer on the final DEF of each level. A clock net is trunk when the clock port or a
+       clock tree cell drives it and it feeds another tree cell, and leaf when it feeds only clock pins. Trunk wire
+       below the level's floor (the lower trunk layer of its long-life file) is a miss, except within 3 um of one of
+       the net's own pins, where it is pin access.
+     - no trunk wire below M5 in the tile and M6 at the top
+   * - ``utilization.tcl``
+     - ``tile-reports``
+     - Standard cells, taps and macros over the tile's core area in its final DEF. Fill and decap cells are not
+       counted.
+     - 52%
    * - ``bfp_tile_sources.py``, ``bfp_top_sources.py`` (in ``signoff/``)
      - ``sources-check``
      - The IR-drop feed points that the sign-off configurations include are generated from the routed DEFs and
@@ -99,8 +111,9 @@ Each check was run once on a bad input, which is kept outside the repository.
      - Row input whose ``s_tready`` keeps its value in reset. Both ``tready`` outputs were unknown in 3 cycles after
        reset.
    * - ``xcheck_tile_tb.sv``
-     - The current tile RTL: ``line_user[6:0]`` leaves reset unknown while ``line_valid`` is 0, in 857 of 860
-       cycles. This is a miss of the design, not a planted fault.
+     - The tile RTL before commit cc52d79: ``line_user[6:0]`` left reset unknown while ``line_valid`` was 0, in 857
+       of 860 cycles. This was a miss of the design, not a planted fault, and cc52d79 drives the sideband to zero in
+       every cycle that loads no beat.
    * - ``slvt_share.py``
      - Tile DEF with every buffer and inverter renamed to its SLVT twin: 48.7% in the tile and 39.4% in the block.
        A DEF with a master of no known library stopped the script.
@@ -112,6 +125,12 @@ Each check was run once on a bad input, which is kept outside the repository.
    * - ``sources-check``
      - The top's committed feed points of the 21.6 um M9 mesh against the routed top with the 10.8 um mesh: the files
        differed at line 5 and the target stopped.
+   * - ``clock_trunk_layers.tcl``
+     - A long-life file that names M6 and M7 as the tile's trunk layers: 245 um of trunk wire on M5 below that
+       floor, status 1 (run record tile_04). A missing layout stopped it with status 1.
+   * - ``utilization.tcl``
+     - The final tile DEF with its 437 rows above y = 100 um removed, so that the core shrinks to 126.25 x 99.09 um:
+       87.81% against 52%, status 1.
    * - ``ir_sum.py``
      - Reports of 4.0 and 9.0 mV: 13.0 mV in sum. A sign-off report in which ``ir`` did not run, and a missing
        report, were listed as misses with no sum.

@@ -17,8 +17,8 @@ west edge, the line output leaving on the east. The routed tile of run tile_15 i
 Both levels are signed off. `make signoff` from a fresh clone of commit 4623828, with an empty build folder, rebuilt
 both levels to the same DEFs as the main build, ran the whole sign-off of the tile (SIGNOFF PASS, 29 checks, run
 signoff_tile_04) and of the top (SIGNOFF PASS, 30 checks, run signoff_top_03), and then the project's own
-checks, which all passed; the table below comes from that run. Its verdict lines are in `runs/excerpts/`, its figures in
-`runs/signoff.csv` and its record in `runs/signoff_clean_01.rst`. The RTL was frozen at commit cc52d79; the one later
+checks, which all passed; the table below comes from that run. Its verdict lines and the clock-trunk reports of both
+levels are in `runs/excerpts/`, its figures in `runs/signoff.csv` and its record in `runs/signoff_clean_01.rst`. The RTL was frozen at commit cc52d79; the one later
 RTL change (commit 0acd5fb) guards the tile's assertions until a reset has been seen, for a failing gate-level run,
 and leaves the netlist unchanged. Later RTL changes need a reason from a report, a review or a failing test.
 `signoff/pending` holds no sign-off item.
@@ -33,7 +33,7 @@ and leaves the netlist unchanged. Later RTL changes need a reason from a report,
 | Block throughput | >= 7.2 tuples/cycle | | 8.00 | top bench, workload |
 | Tile utilization | 52% | 50.83% | | scripts/utilization.tcl |
 | Skew per domain, through both levels | <= 100 ps | 24 to 35 ps | core 77.1, fabric 52.3 ps | scripts/flat_timing.tcl |
-| Clock trunks | tile M5-M6, top M6-M7 | none below M5 | none below M6 | scripts/clock_trunk_layers.tcl |
+| Clock trunks | tile M5-M6, top M6-M7 | 7,395 um on M5-M6, none below M5 | 8,916 um on M6-M7, none below M6 | scripts/clock_trunk_layers.tcl |
 | Channels between tiles | <= 12 um | | 11.99 um | scripts/channel_widths.py |
 | SLVT share | <= 28% of cells | 0% | 0% | scripts/slvt_share.py |
 | Static IR drop at SS | tile 0.6%, top 1.4% | 0.391% / 0.485% (3.05 mV) | 0.74% / 0.86% (5.43 mV) | sign-off ir |
