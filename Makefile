@@ -11,7 +11,7 @@ json_files = $(shell python3 -c "import json,sys; d=json.load(open('designs/$(1)
 TILE_RTL := $(call json_files,bfp_tile)
 TOP_RTL := $(if $(wildcard designs/bfp_top.json),$(call json_files,bfp_top))
 
-.PHONY: all ci test longlife hash synth tile-place tile top-place top views signoff clean FORCE
+.PHONY: all ci test longlife hash synth tile-place tile top-place top views signoff sources-check check-sources clean FORCE
 all: tile
 
 # content stamps: a stage is redone when the content of its inputs changes, not their dates
@@ -102,12 +102,14 @@ views: tile tile-views top
 # The committed IR-drop feed points are generated from the routed DEFs; they must match the layout
 # that sign-off reads, else the generators are to be run again and their output committed.
 sources-check: tile top
+	$(MAKE) check-sources
+check-sources:
 	mkdir -p $(BUILD)/checks
 	python3 signoff/bfp_tile_sources.py $(BUILD)/bfp_tile/final/bfp_tile.def $(BUILD)/checks/bfp_tile.sources.toml
-	cmp signoff/bfp_tile.sources.toml $(BUILD)/checks/bfp_tile.sources.toml || \
+	@cmp signoff/bfp_tile.sources.toml $(BUILD)/checks/bfp_tile.sources.toml || \
 		{ echo "signoff/bfp_tile.sources.toml does not match the routed tile: run signoff/bfp_tile_sources.py"; exit 1; }
 	python3 signoff/bfp_top_sources.py $(BUILD)/bfp_top/final/bfp_top.def $(BUILD)/checks/bfp_top.sources.toml
-	cmp signoff/bfp_top.sources.toml $(BUILD)/checks/bfp_top.sources.toml || \
+	@cmp signoff/bfp_top.sources.toml $(BUILD)/checks/bfp_top.sources.toml || \
 		{ echo "signoff/bfp_top.sources.toml does not match the routed top: run signoff/bfp_top_sources.py"; exit 1; }
 signoff: longlife tile tile-views tile-reports top top-reports sources-check
 	$(call signoff_run,signoff/bfp_tile.toml,$(SIGNOFF_OUT)/bfp_tile,)

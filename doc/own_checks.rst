@@ -84,10 +84,11 @@ Checks
        counted.
      - 52%
    * - ``bfp_tile_sources.py``, ``bfp_top_sources.py`` (in ``signoff/``)
-     - ``sources-check``
+     - ``sources-check``, ``check-sources``
      - The IR-drop feed points that the sign-off configurations include are generated from the routed DEFs and
        committed. The check generates them again from the present layouts and compares them byte for byte, so that
-       sign-off never feeds a grid at points of an older layout. ``make signoff`` runs it first.
+       sign-off never feeds a grid at points of an older layout. ``make signoff`` runs it first, through
+       ``sources-check``, which builds both levels and then runs ``check-sources``, the comparison alone.
      - identical files
 
 Without a top layout, flat timing times the tile alone with its own constraints, and the SLVT share reports the tile
@@ -96,7 +97,47 @@ alone. Both then fail, and name what they could not check.
 Seen to fail
 ------------
 
-Each check was run once on a bad input, which is kept outside the repository.
+Each check was run at least once on a bad input.
+
+Seven of the bad inputs stand in the sign-off configurations as faults (``[[fault]]``), so that every whole sign-off
+run plants each in a copy of the project and its build, runs the check's make target there, and passes only when the
+target succeeds on the clean copy and fails with the expected message on the damaged one. The patches and the DEF
+damage script (``damage_def.py``) are in ``tests/faults/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - Fault
+     - Target
+     - Bad input
+   * - ``credit_kept_in_reset`` (tile)
+     - ``check-xcheck-tile``
+     - The tile's ``in_credit`` keeps its value in reset: unknown in 1 of 860 cycles.
+   * - ``tile_chain_cut`` (tile)
+     - ``check-scan-tile``
+     - The 2,000th scan input of the tile's DEF cut from its net: chain 3 broken, 1,265 flip-flops on no chain.
+   * - ``tready_kept_in_reset`` (top)
+     - ``check-xcheck-top``
+     - A row input's ``s_tready`` keeps its value in reset.
+   * - ``top_chain_cut`` (top)
+     - ``check-scan-top``
+     - The 3,000th scan input of the top's DEF cut from its net.
+   * - ``tile_buffers_slvt`` (top)
+     - ``check-slvt``
+     - Every RVT buffer and inverter of the tile's DEF renamed to its SLVT twin: 49.89% in the tile, 38.05% in the
+       block.
+   * - ``tile_moved_east`` (top)
+     - ``check-channels``
+     - ``u_tile1`` moved 5 um east in the top's DEF: a channel of 16.988 um.
+   * - ``feed_point_moved`` (top)
+     - ``check-sources``
+     - One committed VDD feed point of the top moved 1 um off its bump.
+
+Flat timing, the IR sum, the clock-trunk report and utilization are not among the faults: flat timing takes about ten
+minutes a session, the IR sum reads the top's own sign-off report, which a whole run empties first, and the last two
+run only inside the flow's report stage. Every check was also run by hand on the bad inputs below, which are kept
+outside the repository.
 
 .. list-table::
    :header-rows: 1
@@ -122,7 +163,7 @@ Each check was run once on a bad input, which is kept outside the repository.
    * - ``flat_timing.tcl``
      - Tile constraints whose long-life set-up lacks the aging derate: the late derate in force at SS read 1.05
        instead of 1.092.
-   * - ``sources-check``
+   * - ``check-sources``
      - The top's committed feed points of the 21.6 um M9 mesh against the routed top with the 10.8 um mesh: the files
        differed at line 5 and the target stopped.
    * - ``clock_trunk_layers.tcl``

@@ -43,3 +43,17 @@ input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# the own checks of the tile, each given one bad input
+[[fault]]
+name = "credit_kept_in_reset"
+patch = "tests/faults/credit_kept_in_reset.patch"
+command = "make check-xcheck-tile"
+says = "xcheck: control outputs unknown"
+
+[[fault]]
+name = "tile_chain_cut"
+build = "python3 tests/faults/damage_def.py cut-pin build/bfp_tile/final/bfp_tile.def SI 2000"
+needs = ["build/bfp_tile/final/bfp_tile.def"]
+command = "make check-scan-tile"
+says = "has no scan input"

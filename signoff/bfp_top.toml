@@ -64,3 +64,38 @@ input_ns = [0.0, 0.400]
 output_ns = [0.0, 0.500]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# the own checks of the top and the block, each given one bad input
+[[fault]]
+name = "tready_kept_in_reset"
+patch = "tests/faults/tready_kept_in_reset.patch"
+command = "make check-xcheck-top"
+says = "xcheck: control outputs unknown"
+
+[[fault]]
+name = "top_chain_cut"
+build = "python3 tests/faults/damage_def.py cut-pin build/bfp_top/final/bfp_top.def SI 3000"
+needs = ["build/bfp_tile/final/bfp_tile.def", "build/bfp_top/final/bfp_top.def"]
+command = "make check-scan-top"
+says = "has no scan input"
+
+[[fault]]
+name = "tile_buffers_slvt"
+build = "python3 tests/faults/damage_def.py swap-vt build/bfp_tile/final/bfp_tile.def _R _SL"
+needs = ["build/bfp_tile/final/bfp_tile.def", "build/bfp_top/final/bfp_top.def"]
+command = "make check-slvt"
+says = "MISS block: SLVT share"
+
+[[fault]]
+name = "tile_moved_east"
+build = "python3 tests/faults/damage_def.py move build/bfp_top/final/bfp_top.def u_tile1 5"
+needs = ["build/bfp_top/final/bfp_top.def"]
+command = "make check-channels"
+says = "MISS channel between u_tile0 and u_tile1"
+
+[[fault]]
+name = "feed_point_moved"
+patch = "tests/faults/feed_point_moved.patch"
+needs = ["build/bfp_tile/final/bfp_tile.def", "build/bfp_top/final/bfp_top.def"]
+command = "make check-sources"
+says = "does not match the routed top"
