@@ -58,3 +58,5 @@ top_11,bfp_top,final,45.5,0.0,9.4,0,0,10518.0,a5556f2,spine M5 every 2.7 um and 
 signoff_top_02,bfp_top,sign-off,51.8,0.0,5.8,0,0,9983.1,80898c6,whole run SIGNOFF PASS (29 checks); IR 0.74% / 0.86%; no M4.W.3; gatesim 22 of 22; record of 14 figures
 signoff_tile_04,bfp_tile,sign-off,33.1,0.0,8.5,0,0,4333.4,4623828,make signoff from a fresh clone; DEF identical to tile_15; SIGNOFF PASS (29 checks); record of 15 items passes
 signoff_top_03,bfp_top,sign-off,51.8,0.0,5.8,0,0,9983.1,4623828,make signoff from a fresh clone; DEF identical to top_11; SIGNOFF PASS (30 checks); long_batch bench run; mutants 30/30 and 19/20; own checks pass
+signoff_tile_05,bfp_tile,sign-off,33.1,0.0,8.5,0,0,4333.4,a5345ba,make signoff from a fresh clone; DEF identical to tile_15; SIGNOFF PASS (30 checks); faults 2 of 2
+signoff_top_04,bfp_top,sign-off,51.8,0.0,5.8,0,0,9983.1,a5345ba,make signoff from a fresh clone; DEF identical to top_11; SIGNOFF PASS (31 checks); faults 5 of 5; own checks pass

@@ -14,11 +14,13 @@ west edge, the line output leaving on the east. The routed tile of run tile_15 i
 
 ## Status
 
-Both levels are signed off. `make signoff` from a fresh clone of commit 4623828, with an empty build folder, rebuilt
-both levels to the same DEFs as the main build, ran the whole sign-off of the tile (SIGNOFF PASS, 29 checks, run
-signoff_tile_04) and of the top (SIGNOFF PASS, 30 checks, run signoff_top_03), and then the project's own
-checks, which all passed; the table below comes from that run. Its verdict lines and the clock-trunk reports of both
-levels are in `runs/excerpts/`, its figures in `runs/signoff.csv` and its record in `runs/signoff_clean_01.rst`. The RTL was frozen at commit cc52d79; the one later
+Both levels are signed off. `make signoff` from a fresh clone of commit a5345ba, with an empty build folder, rebuilt
+both levels to the same DEFs as the main build, ran the whole sign-off of the tile (SIGNOFF PASS, 30 checks, run
+signoff_tile_05) and of the top (SIGNOFF PASS, 31 checks, run signoff_top_04), and then the project's own checks,
+which all passed; the table below comes from that run. Both runs also plant seven bad inputs to the own checks (the
+sign-off command's faults check, 2 of 2 at the tile and 5 of 5 at the top). The run's verdict lines and the
+clock-trunk reports of both levels are in `runs/excerpts/`, its figures in `runs/signoff.csv` and its record in
+`runs/signoff_clean_02.rst`. The RTL was frozen at commit cc52d79; the one later
 RTL change (commit 0acd5fb) guards the tile's assertions until a reset has been seen, for a failing gate-level run,
 and leaves the netlist unchanged. Later RTL changes need a reason from a report, a review or a failing test.
 `signoff/pending` holds no sign-off item.
@@ -46,7 +48,8 @@ and leaves the netlist unchanged. Later RTL changes need a reason from a report,
 | Coverage, lines and branches | >= 90% | pass | pass | sign-off coverage |
 | Scan shift through every chain | all chains | 4 of 4 | 38 of 38 | scripts/scan_shift.py |
 | Four-state reset, no unknown control output | none | pass | pass | scripts/xcheck_*_tb.sv |
-| Cells, synthesized | 48,000 / 28,000 | 17,220 | 19,244 | sign-off size |
+| Own checks caught on planted bad inputs | every fault | 2 of 2 | 5 of 5 | sign-off faults |
+| Cells, synthesized | 48,000 / 28,000 | 17,220 | 20,171 | sign-off size |
 
 Figures that pass through the SRAM macros (slack, power, IR drop) are estimates, because the macros have typical-only
 views. Most of the tile's 64 mW is the macros' Liberty clock-pin energy (44.7 mW), to which the sign-off configuration
