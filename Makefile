@@ -11,7 +11,7 @@ json_files = $(shell python3 -c "import json,sys; d=json.load(open('designs/$(1)
 TILE_RTL := $(call json_files,bfp_tile)
 TOP_RTL := $(if $(wildcard designs/bfp_top.json),$(call json_files,bfp_top))
 
-.PHONY: all ci test longlife hash synth tile-place tile top-place top views signoff sources-check check-sources clean FORCE
+.PHONY: all ci test longlife hash synth tile-place tile-size tile top-place top views signoff sources-check check-sources clean FORCE
 all: tile
 
 # content stamps: a stage is redone when the content of its inputs changes, not their dates
@@ -64,6 +64,12 @@ tile-check: $(TILE_RESULTS)/3_place.odb
 	grep -E "^(PASS|MISS)|placed checks" $(TILE_WORK)/check_placed.log
 	! grep -qE "^MISS|not found|^Warning: There (is|are)|Error" $(TILE_WORK)/check_placed.log
 	grep -q "placed checks: 0 misses" $(TILE_WORK)/check_placed.log
+
+# cells of the placed tile, for the size choice of the specification
+tile-size: $(TILE_RESULTS)/3_place.odb
+	$(call layout_script,bfp_tile,$(TILE_WORK),scripts/layout_cells.tcl) CELLS_STAGE=3_place > $(TILE_WORK)/placed_cells.log 2>&1 \
+		|| { tail -20 $(TILE_WORK)/placed_cells.log; exit 1; }
+	grep "^cells:" $(TILE_WORK)/placed_cells.log
 
 # placed tile as DEF, for the early sign-off checks
 $(TILE_RESULTS)/3_place.def: $(TILE_RESULTS)/3_place.odb

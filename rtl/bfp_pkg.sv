@@ -2,7 +2,7 @@ package bfp_pkg;
 
   // sizes
   localparam int QUEUE_DEPTH = 8;
-  localparam int WINDOW_DEPTH = 10;
+  localparam int WINDOW_DEPTH = 9;
   localparam int BANKS = 8;
   localparam int BANK_WORDS = 256;
   localparam int WORD_BITS = 64;
