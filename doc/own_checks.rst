@@ -81,8 +81,8 @@ Checks
    * - ``utilization.tcl``
      - ``tile-reports``
      - Standard cells, taps and macros over the tile's core area in its final DEF. Fill and decap cells are not
-       counted.
-     - 52%
+       counted. Both an oversized and a crowded outline fail.
+     - 51% to 53% (target 52%)
    * - ``bfp_tile_sources.py``, ``bfp_top_sources.py`` (in ``signoff/``)
      - ``sources-check``, ``check-sources``
      - The IR-drop feed points that the sign-off configurations include are generated from the routed DEFs and
@@ -171,7 +171,9 @@ outside the repository.
        floor, status 1 (run record tile_04). A missing layout stopped it with status 1.
    * - ``utilization.tcl``
      - The final tile DEF with its 437 rows above y = 100 um removed, so that the core shrinks to 126.25 x 99.09 um:
-       87.81% against 52%, status 1.
+       87.81% against 52%, status 1 (the limit was then an upper bound alone). An oversized outline: the placed tile
+       of window depth 9 on the outline of 45% growth (core 124.85 x 169.29 um), 48.49% against the band of 51% to
+       53%, status 1.
    * - ``ir_sum.py``
      - Reports of 4.0 and 9.0 mV: 13.0 mV in sum. A sign-off report in which ``ir`` did not run, and a missing
        report, were listed as misses with no sum.

@@ -1,19 +1,24 @@
 # tile utilization: standard cells with taps (no fill or decap) and macros, over the core area
 # Run in the router's flow setting (make's layout_script) with UTILIZATION_DESIGN (a placed or routed
-# .odb or .def) and UTILIZATION_REPORT. Exit 1 above UTILIZATION_LIMIT percent, or when anything is missing.
+# .odb or .def), UTILIZATION_REPORT and the band UTILIZATION_LOW to UTILIZATION_HIGH in percent. Exit 1
+# outside the band (an oversized outline as well as a crowded one), or when anything is missing.
 
 proc fail {message} {
     puts stderr "utilization: $message"
     exit 1
 }
 
-foreach name {UTILIZATION_DESIGN UTILIZATION_REPORT UTILIZATION_LIMIT} {
+foreach name {UTILIZATION_DESIGN UTILIZATION_REPORT UTILIZATION_LOW UTILIZATION_HIGH} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 set design $::env(UTILIZATION_DESIGN)
-set limit $::env(UTILIZATION_LIMIT)
+set low $::env(UTILIZATION_LOW)
+set high $::env(UTILIZATION_HIGH)
 if {![file isfile $design]} { fail "no layout $design" }
-if {![string is double -strict $limit] || $limit <= 0 || $limit > 100} { fail "limit '$limit' is no percentage" }
+foreach bound [list $low $high] {
+    if {![string is double -strict $bound] || $bound <= 0 || $bound > 100} { fail "band bound '$bound' is no percentage" }
+}
+if {$low >= $high} { fail "band $low% to $high% is empty" }
 
 if {[file extension $design] eq ".odb"} {
     read_db $design
@@ -53,7 +58,7 @@ foreach inst [$block getInsts] {
 if {![dict get $counts cell]} { fail "$design holds no standard cells" }
 set used [expr {[dict get $areas cell] + [dict get $areas tap] + [dict get $areas macro]}]
 set utilization [expr {100.0 * $used / $core_area}]
-set passed [expr {$utilization <= $limit}]
+set passed [expr {$utilization >= $low && $utilization <= $high}]
 
 set report [open $::env(UTILIZATION_REPORT) w]
 puts $report "utilization of [file tail $design]"
@@ -62,7 +67,7 @@ foreach {kind label} {cell "standard cells" tap taps macro macros spacer "fill a
     puts $report [format "%-16s %8d %12.1f" $label [dict get $counts $kind] [dict get $areas $kind]]
 }
 puts $report [format "core %.2f x %.2f um, %.1f um2" [expr {[$core dx] / double($dbu)}] [expr {[$core dy] / double($dbu)}] $core_area]
-puts $report [format "utilization %.2f%% against %.1f%%" $utilization $limit]
+puts $report [format "utilization %.2f%% against the band %.1f%% to %.1f%%" $utilization $low $high]
 puts $report "result: [expr {$passed ? "pass" : "fail"}]"
 close $report
 puts [string trimright [read [set channel [open $::env(UTILIZATION_REPORT)]]]]

@@ -25,7 +25,7 @@ export LONGLIFE_TCL = $(PROJECT_ROOT)/build/longlife/bfp_tile.tcl
 
 # floorplan
 export TILE_UTILIZATION = 52
-export TILE_GROWTH = 45
+export TILE_GROWTH = 37
 export TILE_ASPECT = 1.355
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl

@@ -88,7 +88,7 @@ $(TILE_CHECKS)/clock_trunk.rpt: $(TILE_FINAL)/bfp_tile.def $(TILE_WORK)/reports.
 	$(call tile_script,scripts/clock_trunk_layers.tcl,clock_trunk,TRUNK_DESIGN=$(abspath $<) TRUNK_REPORT=$(abspath $@))
 $(TILE_CHECKS)/utilization.rpt: $(TILE_FINAL)/bfp_tile.def $(TILE_WORK)/reports.sha
 	mkdir -p $(TILE_CHECKS)
-	$(call tile_script,scripts/utilization.tcl,utilization,UTILIZATION_DESIGN=$(abspath $<) UTILIZATION_REPORT=$(abspath $@) UTILIZATION_LIMIT=52)
+	$(call tile_script,scripts/utilization.tcl,utilization,UTILIZATION_DESIGN=$(abspath $<) UTILIZATION_REPORT=$(abspath $@) UTILIZATION_LOW=51 UTILIZATION_HIGH=53)
 $(TILE_FINAL)/bfp_tile.png: $(TILE_FINAL)/bfp_tile.def flow/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_LEFS="$(TILE_LEFS)" LAYOUT_IMAGE=$@ \
 		openroad -exit -no_splash flow/layout_image.tcl > $(TILE_WORK)/image.log 2>&1 || { tail -20 $(TILE_WORK)/image.log; exit 1; }
