@@ -64,7 +64,15 @@ Checks
        arrival over every flip-flop of both levels, for each clock. OpenSTA passes no edge through a clock gate whose
        enable is held at 1, so the shift sessions leave ``scan_en`` free rather than at 1, which also times the
        functional paths at the shift period. A flip-flop that still gets no clock edge is listed as not checked.
-     - WNS at least 0, late data derate 1.092 at SS and 1.05 at FF, early derate 0.95, skew at most 100 ps
+       The late derate in force on the clock cells of the launch clock paths is measured the same way.
+
+       Three more sessions (``aged_tile``, ``aged_top``, ``aged_flat``) are setup analyses at SS in ``func`` with
+       the aging factor on every cell, clock cells too: the requirement's 4% late derate on cell delays for setup,
+       which the long-life file keeps off clock cells so that no hold check is aged. They time the tile alone on
+       its own constraints, the top with the tile's slow timing view, and both levels flat. Hold is not judged
+       there; it is judged in the four sessions above.
+     - WNS at least 0, late data derate 1.092 at SS and 1.05 at FF, early derate 0.95, launch clock derate 1.05
+       (1.092 in the aged sessions), skew at most 100 ps
    * - ``ir_sum.py``
      - ``check-ir``
      - Sum of the worst static drop of the tile and of the top (figure ``ir_drop_mv`` of each level's sign-off
@@ -162,7 +170,8 @@ outside the repository.
      - An earlier placed top read with a tile abstract 119.7 um wide: channels of 14.2 um.
    * - ``flat_timing.tcl``
      - Tile constraints whose long-life set-up lacks the aging derate: the late derate in force at SS read 1.05
-       instead of 1.092.
+       instead of 1.092. The aged tile session on the tile's SPEF with every capacitance four times its value:
+       setup WNS -323.57 ps, a miss, status 1.
    * - ``check-sources``
      - The top's committed feed points of the 21.6 um M9 mesh against the routed top with the 10.8 um mesh: the files
        differed at line 5 and the target stopped.

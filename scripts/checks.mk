@@ -74,7 +74,9 @@ check-channels:
 
 # flat timing across the hierarchy, one session for each mode and corner
 # Without a top layout the tile is timed alone, which the report lists as not checked.
-FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
+# The aged sessions are setup at SS in func mode with the aging factor on every cell, clock cells too:
+# the tile alone, the top with the tile's slow view, and both levels flat.
+FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF aged_tile aged_top aged_flat
 check-flat-timing: $(addprefix $(CHECKS)/flat/,$(addsuffix .rpt,$(FLAT_SESSIONS)))
 	cat $^
 	! grep -H "^\(MISS\|NOT CHECKED\)" $^
@@ -88,7 +90,34 @@ $(CHECKS)/flat/%.rpt: check-netlist-tile $(if $(CHECK_TOP_EXISTS),check-netlist-
 		$(call timing_run,scripts/flat_timing.tcl,$(CHECKS)/flat/$*.log) || true
 	test -s $@ || { grep "flat_timing" $(CHECKS)/flat/$*.log; tail -5 $(CHECKS)/flat/$*.log; exit 1; }
 
+$(CHECKS)/flat/aged_tile.rpt: check-netlist-tile FORCE
+	mkdir -p $(CHECKS)/flat
+	rm -f $@
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_AGING=all FLAT_LEVEL=tile FLAT_REPORT=$@ \
+		FLAT_TILE_NETLIST=$(CHECKS)/bfp_tile/bfp_tile.v FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
+		$(call timing_run,scripts/flat_timing.tcl,$(CHECKS)/flat/aged_tile.log) || true
+	test -s $@ || { grep "flat_timing" $(CHECKS)/flat/aged_tile.log; tail -5 $(CHECKS)/flat/aged_tile.log; exit 1; }
+$(CHECKS)/flat/aged_top.rpt: check-netlist-top FORCE
+	mkdir -p $(CHECKS)/flat
+	rm -f $@
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_AGING=all FLAT_REPORT=$@ FLAT_TILE_VIEW=$(CHECK_TILE_LIB) \
+		FLAT_TILE_NETLIST=$(CHECKS)/bfp_tile/bfp_tile.v FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
+		FLAT_TOP_NETLIST=$(CHECKS)/bfp_top/bfp_top.v FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
+		FLAT_TOP_SPEF_KIND="$(subst estimate,placement estimate,$(CHECK_TOP_SPEF_KIND))" \
+		$(call timing_run,scripts/flat_timing.tcl,$(CHECKS)/flat/aged_top.log) || true
+	test -s $@ || { grep "flat_timing" $(CHECKS)/flat/aged_top.log; tail -5 $(CHECKS)/flat/aged_top.log; exit 1; }
+$(CHECKS)/flat/aged_flat.rpt: check-netlist-tile check-netlist-top FORCE
+	mkdir -p $(CHECKS)/flat
+	rm -f $@
+	FLAT_MODE=func FLAT_CORNER=SS FLAT_AGING=all FLAT_REPORT=$@ \
+		FLAT_TILE_NETLIST=$(CHECKS)/bfp_tile/bfp_tile.v FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
+		FLAT_TOP_NETLIST=$(CHECKS)/bfp_top/bfp_top.v FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) \
+		FLAT_TOP_SPEF_KIND="$(subst estimate,placement estimate,$(CHECK_TOP_SPEF_KIND))" \
+		$(call timing_run,scripts/flat_timing.tcl,$(CHECKS)/flat/aged_flat.log) || true
+	test -s $@ || { grep "flat_timing" $(CHECKS)/flat/aged_flat.log; tail -5 $(CHECKS)/flat/aged_flat.log; exit 1; }
+
 # static drop of the tile and of the top, from their sign-off runs
 check-ir:
 	python3 scripts/ir_sum.py --tile-report $(SIGNOFF_OUT)/bfp_tile/report.json --top-report $(SIGNOFF_OUT)/bfp_top/report.json \
 		--tile-limits signoff/bfp_tile.limits.toml --top-limits signoff/bfp_top.limits.toml --corner SS --limit $(IR_SUM_LIMIT)
+

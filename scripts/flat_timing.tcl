@@ -21,13 +21,28 @@ set top_spef ""
 if {[info exists ::env(FLAT_TOP_NETLIST)]} { set top_netlist $::env(FLAT_TOP_NETLIST) }
 if {[info exists ::env(FLAT_TOP_SPEF)]} { set top_spef $::env(FLAT_TOP_SPEF) }
 set top_spef_kind [setting FLAT_TOP_SPEF_KIND extracted]
-foreach file [concat $tile_netlist $tile_spef $top_netlist $top_spef] {
+# FLAT_TILE_VIEW: the tile's slow timing view, which stands for the tiles in place of their netlist and
+# parasitics, so that the top is timed as its own level
+set tile_view ""
+if {[info exists ::env(FLAT_TILE_VIEW)]} { set tile_view $::env(FLAT_TILE_VIEW) }
+if {$tile_view ne "" && $top_netlist eq ""} { fail "a tile view needs the top's netlist" }
+if {$tile_view ne ""} {
+    set tile_netlist ""
+    set tile_spef ""
+}
+foreach file [concat $tile_netlist $tile_spef $top_netlist $top_spef $tile_view] {
     if {![file isfile $file]} { fail "no file $file" }
 }
+# FLAT_AGING: "data" keeps the aging factor on data cells, as the constraints set it; "all" puts it on
+# every cell, clock cells too, for a setup analysis at SS in which hold is not judged
+set aging [setting FLAT_AGING data]
+if {$aging ni {data all}} { fail "unknown aging setting $aging" }
+if {$aging eq "all" && ($mode ne "func" || $corner ne "SS")} { fail "aging on every cell is a setup analysis of func at SS" }
 
 set limits [dict create skew_ps 100.0 aged_derate 1.092 plain_derate 1.05 early_derate 0.95 tolerance 0.005]
 set misses {}
 set unchecked {}
+set scope {}
 set lines {}
 proc note {text} {
     lappend ::lines $text
@@ -48,8 +63,12 @@ foreach macro {fakeram_256x64 fakeregfile_64x64} {
     read_liberty $library_dir/$macro.lib
 }
 
-# netlists of both levels
-read_verilog $tile_netlist
+# netlists of both levels, or the top's with the tile's view
+if {$tile_view ne ""} {
+    read_liberty $tile_view
+} else {
+    read_verilog $tile_netlist
+}
 if {$top_netlist ne ""} {
     read_verilog $top_netlist
     link_design bfp_top
@@ -60,16 +79,25 @@ if {$top_netlist ne ""} {
     set tiles [lsort -dictionary $tiles]
     if {[llength $tiles] != 8} { fail "the top holds [llength $tiles] tiles, not 8" }
     set level bfp_top
+    if {$tile_view ne ""} {
+        lappend scope "the top as its own level: the tiles are timed by their view [file tail $tile_view], whose arcs hold the tile's own derates"
+    }
 } else {
     link_design bfp_tile
     set tiles {}
     set level bfp_tile
-    lappend unchecked "the top: no top netlist, so the tile is timed alone with its own constraints"
+    if {[setting FLAT_LEVEL flat] eq "tile"} {
+        lappend scope "the tile as its own level, with its own constraints"
+    } else {
+        lappend unchecked "the top: no top netlist, so the tile is timed alone with its own constraints"
+    }
 }
 
 # parasitics, each tile's under its instance
-foreach tile $tiles {
-    read_spef -path $tile $tile_spef
+if {$tile_view eq ""} {
+    foreach tile $tiles {
+        read_spef -path $tile $tile_spef
+    }
 }
 if {$top_netlist eq ""} {
     read_spef $tile_spef
@@ -110,7 +138,7 @@ if {$mode eq "shift"} {
 # The tiles' derates on their typical-only macros are not in the top's constraints. They are taken
 # from the tile's constraints, read in an interpreter of their own that passes on only derates on
 # library cells, since the rest of that file constrains the tile's own ports.
-if {$top_netlist ne ""} {
+if {$top_netlist ne "" && $tile_view eq ""} {
     interp create tile_constraints
     tile_constraints eval { proc unknown {args} { return "" } }
     interp alias tile_constraints get_lib_cells {} get_lib_cells
@@ -122,9 +150,20 @@ if {$top_netlist ne ""} {
     interp delete tile_constraints
 }
 
+# Aging on every cell: the requirement's 4% late derate on cell delays for setup, on the launch clock
+# beyond its divergence from the capture clock too. The constraints keep it off clock cells, since a
+# late clock cell also delays the capture edge of a hold check, so this session judges setup alone.
+set checks {setup max hold min}
+if {$aging eq "all"} {
+    set aged_clock_derate [format %.4f [dict get $limits aged_derate]]
+    set_timing_derate -late -cell_delay -clock $aged_clock_derate
+    set checks {setup max}
+    lappend scope "setup alone: hold is judged in the sessions that keep the aging factor off clock cells"
+}
+
 # slack
 proc ui {seconds} { format %.2f [sta::time_sta_ui $seconds] }
-foreach {check side} {setup max hold min} {
+foreach {check side} $checks {
     set worst [ui [sta::worst_slack_cmd $side]]
     set total [ui [sta::total_negative_slack_cmd $side]]
     note [format "%-5s WNS %9s ps  TNS %11s ps" $check $worst $total]
@@ -133,21 +172,30 @@ foreach {check side} {setup max hold min} {
 
 # derate in force on data cells of the worst paths, against the unscaled delay of each arc
 # Hold paths that end on a scan input often hold no cell at all, so the search widens until it finds some.
-proc arc_ratios {side} {
+# section "data": arcs of data cells; section "launch": arcs of the clock cells of the launch clock path,
+# from the clock's source to the launching register's clock pin
+proc arc_ratios {side {section data}} {
+    set format [expr {$section eq "data" ? "full" : "full_clock_expanded"}]
     foreach count {50 500 5000} {
-        with_output_to_variable text [list report_checks -path_delay $side -group_path_count $count -format full \
+        with_output_to_variable text [list report_checks -path_delay $side -group_path_count $count -format $format \
             -fields {input_pin} -digits 5]
         set ratios {}
         set previous ""
+        set part ""
         foreach line [split $text \n] {
+            if {[string match "Startpoint:*" [string trim $line]]} { set part "" }
+            if {$part eq "" && [regexp {clock \S+ \((rise|fall) edge\)} $line]} { set part launch }
+            if {[string match "*data arrival time*" $line]} { set part capture }
             if {![regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+([v^])\s+(\S+)\s+\((\S+)\)} $line -> delay arrival edge pin cell]} {
                 set previous ""
                 continue
             }
-            if {$previous ne "" && [llength $ratios] < 400} {
+            if {$part eq "launch" && [regexp {^(SDFH|DFF)} $cell]} { set part data }
+            set wanted [expr {$section eq "data" ? ![regexp {^(SDFH|DFF|ICG)} $cell] : $part eq "launch"}]
+            if {$previous ne "" && $wanted && [llength $ratios] < 400} {
                 lassign $previous from_pin from_edge
                 set inst [file dirname $pin]
-                if {$inst eq [file dirname $from_pin] && [string match {*_ASAP7_75t_*} $cell] && ![regexp {^(SDFH|DFF|ICG)} $cell]} {
+                if {$inst eq [file dirname $from_pin] && [string match {*_ASAP7_75t_*} $cell]} {
                     with_output_to_variable arcs [list report_dcalc -from $from_pin -to $pin -$side -digits 5]
                     set head "[file tail $from_pin] $from_edge -> [file tail $pin] $edge"
                     set at [string first $head $arcs]
@@ -183,6 +231,17 @@ if {abs($late_factor - $expected_late) > [dict get $limits tolerance]} {
 }
 if {abs($early_factor - [dict get $limits early_derate]) > [dict get $limits tolerance]} {
     lappend misses [format "early derate in force %.4f, not %.4f" $early_factor [dict get $limits early_derate]]
+}
+# late derate on the clock cells of the launch clock paths: the aging factor on every cell puts
+# 1.05 x 1.04 there, the constraints' own setting the OCV factor of 1.05 alone
+lassign [arc_ratios max launch] clock_paths clock_late
+if {![llength $clock_late]} { fail "no clock cell arc on the launch clock of the $clock_paths worst setup paths" }
+set clock_factor [middle $clock_late]
+note [format "late derate on launch clock cells %.4f (%d arcs of the %d worst setup paths, %.4f to %.4f)" $clock_factor \
+    [llength $clock_late] $clock_paths [tcl::mathfunc::min {*}$clock_late] [tcl::mathfunc::max {*}$clock_late]]
+set expected_clock [dict get $limits [expr {$aging eq "all" ? "aged_derate" : "plain_derate"}]]
+if {abs($clock_factor - $expected_clock) > [dict get $limits tolerance]} {
+    lappend misses [format "late derate on launch clock cells %.4f, not %.4f" $clock_factor $expected_clock]
 }
 foreach derate $derates {
     note "derate set by $derate"
@@ -226,6 +285,9 @@ foreach miss $misses {
 }
 foreach item $unchecked {
     note "NOT CHECKED $item"
+}
+foreach item $scope {
+    note "SCOPE $item"
 }
 note "$level $mode $corner: [llength $misses] misses, [llength $unchecked] not checked"
 set channel [open $report_file w]
