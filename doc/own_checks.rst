@@ -91,6 +91,14 @@ Checks
      - Standard cells, taps and macros over the tile's core area in its final DEF. Fill and decap cells are not
        counted. Both an oversized and a crowded outline fail.
      - 51% to 53% (target 52%)
+   * - ``layout_cells.tcl``, ``cell_counts.py``, ``cell_breakdown.py``
+     - ``cell-counts``, ``tile-size``
+     - A report, not a check against a limit: cells of the tile and of the top's own netlist at synthesis,
+       placement and the final layout (every standard cell but taps, fill and decap), and of the block of eight
+       tiles and the top, beside the specification's estimates, and the top's cells by unit in its synthesized
+       and final netlists. It stops on a missing count, a cell of no known library or a cell it cannot give to a
+       unit.
+     - none (estimates of 24,000, 14,000 and 206,000 cells)
    * - ``bfp_tile_sources.py``, ``bfp_top_sources.py`` (in ``signoff/``)
      - ``sources-check``, ``check-sources``
      - The IR-drop feed points that the sign-off configurations include are generated from the routed DEFs and
@@ -183,6 +191,9 @@ outside the repository.
        87.81% against 52%, status 1 (the limit was then an upper bound alone). An oversized outline: the placed tile
        of window depth 9 on the outline of 45% growth (core 124.85 x 169.29 um), 48.49% against the band of 51% to
        53%, status 1.
+   * - ``cell_breakdown.py``, ``cell_counts.py``
+     - The top's synthesized netlist with one cell renamed to a size the library lacks: stopped with status 1. A
+       layout log without its count line: stopped with status 1.
    * - ``ir_sum.py``
      - Reports of 4.0 and 9.0 mV: 13.0 mV in sum. A sign-off report in which ``ir`` did not run, and a missing
        report, were listed as misses with no sum.

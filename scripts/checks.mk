@@ -1,6 +1,6 @@
 # own checks of both levels, beside the sign-off command
 .PHONY: own-checks check-netlist-tile check-netlist-top check-scan-tile check-scan-top check-xcheck-tile \
-	check-xcheck-top check-slvt check-channels check-flat-timing check-ir
+	check-xcheck-top check-slvt check-channels check-flat-timing check-ir cell-counts
 
 CHECKS := $(BUILD)/checks
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -23,7 +23,7 @@ CHECK_TOP_SPEF ?= $(if $(filter estimate,$(CHECK_TOP_SPEF_KIND)),$(CHECKS)/bfp_t
 CHECK_TOP_EXISTS := $(wildcard $(CHECK_TOP_LAYOUT))
 
 own-checks: check-scan-tile check-scan-top check-xcheck-tile check-xcheck-top check-slvt check-channels \
-	check-flat-timing check-ir
+	check-flat-timing check-ir cell-counts
 
 # netlists of the layouts, written by the router without fill, decap and tap cells
 check-netlist-tile:
@@ -121,3 +121,23 @@ check-ir:
 	python3 scripts/ir_sum.py --tile-report $(SIGNOFF_OUT)/bfp_tile/report.json --top-report $(SIGNOFF_OUT)/bfp_top/report.json \
 		--tile-limits signoff/bfp_tile.limits.toml --top-limits signoff/bfp_top.limits.toml --corner SS --limit $(IR_SUM_LIMIT)
 
+# cells of both levels at synthesis, placement and the final layout beside the estimates, and the top's
+# cells by unit in its synthesized and final netlists (a report: the estimates are no limits)
+CELL_LIBERTY := $(CHECK_PLATFORM)/lib/NLDM
+cell-counts: check-netlist-top
+	mkdir -p $(CHECKS)/cells
+	for stage in 3_place 6_final; do \
+		CELLS_STAGE=$$stage $(call layout_script,bfp_tile,$(TILE_WORK),scripts/layout_cells.tcl) \
+			> $(CHECKS)/cells/bfp_tile_$$stage.log 2>&1 || { tail -20 $(CHECKS)/cells/bfp_tile_$$stage.log; exit 1; }; \
+		CELLS_STAGE=$$stage $(call layout_script,bfp_top,$(abspath $(TOP_WORK)),scripts/layout_cells.tcl) \
+			TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) \
+			> $(CHECKS)/cells/bfp_top_$$stage.log 2>&1 || { tail -20 $(CHECKS)/cells/bfp_top_$$stage.log; exit 1; }; \
+	done
+	python3 scripts/cell_counts.py --tile-synth $(BUILD)/bfp_tile/synth/synth.log --top-synth $(BUILD)/bfp_top/synth/synth.log \
+		$(foreach level,bfp_tile bfp_top,$(foreach stage,3_place 6_final,--layout-log $(CHECKS)/cells/$(level)_$(stage).log)) \
+		> $(CHECKS)/cells/counts.rpt
+	python3 scripts/cell_breakdown.py --netlist $(BUILD)/bfp_top/synth/bfp_top.v --liberty-dir $(CELL_LIBERTY) \
+		> $(CHECKS)/cells/bfp_top_synth_units.rpt
+	python3 scripts/cell_breakdown.py --netlist $(CHECKS)/bfp_top/bfp_top.v --liberty-dir $(CELL_LIBERTY) \
+		> $(CHECKS)/cells/bfp_top_final_units.rpt
+	cat $(CHECKS)/cells/counts.rpt $(CHECKS)/cells/bfp_top_synth_units.rpt $(CHECKS)/cells/bfp_top_final_units.rpt

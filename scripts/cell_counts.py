@@ -1,0 +1,72 @@
+#!/usr/bin/env python3
+"""Cell counts of the tile, the top's own cells and the block (eight tiles and the top) beside the estimates.
+
+usage: cell_counts.py --tile-synth LOG --top-synth LOG --layout-log LOG [--layout-log LOG ...]
+Each synthesis log gives a line "cells N"; each layout log a line "cells: LEVEL STAGE, N cells, ..." from
+scripts/layout_cells.tcl. Exit 1 when a count is missing. The estimates are those of the specification.
+"""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+ESTIMATES = {"bfp_tile": 24000, "bfp_top": 14000}
+TILES = 8
+MACROS_PER_TILE = 12
+
+
+def fail(message):
+    sys.exit(f"cell_counts: {message}")
+
+
+def synth_count(path):
+    found = re.findall(r"^cells (\d+)$", Path(path).read_text(), re.M)
+    if not found:
+        fail(f"no cell count in {path}")
+    return int(found[-1])
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tile-synth", required=True)
+    parser.add_argument("--top-synth", required=True)
+    parser.add_argument("--layout-log", action="append", required=True)
+    args = parser.parse_args()
+
+    counts = {("bfp_tile", "synthesis"): synth_count(args.tile_synth),
+              ("bfp_top", "synthesis"): synth_count(args.top_synth)}
+    macros = {}
+    for path in args.layout_log:
+        found = re.findall(r"^cells: (\S+) (\S+), (\d+) cells, (\d+) registers, (\d+) macros", Path(path).read_text(),
+                           re.M)
+        if not found:
+            fail(f"no cell count in {path}")
+        level, stage, cells, _, macro_count = found[-1]
+        counts[(level, {"3_place": "placed", "6_final": "final"}[stage])] = int(cells)
+        macros[level] = int(macro_count)
+    stages = ["synthesis", "placed", "final"]
+    for level in ESTIMATES:
+        for stage in stages:
+            if (level, stage) not in counts:
+                fail(f"no {stage} count of {level}")
+    if macros.get("bfp_tile") != MACROS_PER_TILE:
+        fail(f"the tile holds {macros.get('bfp_tile')} macros, not {MACROS_PER_TILE}")
+
+    def deviation(value, estimate):
+        return f"{100.0 * (value - estimate) / estimate:+.1f}%"
+
+    print(f"{'level':22s} {'estimate':>9s} {'synthesis':>16s} {'placed':>16s} {'final':>16s}")
+    rows = [("bfp_tile", "tile", 1), ("bfp_top", "top, own cells", 1)]
+    for level, label, _ in rows:
+        estimate = ESTIMATES[level]
+        cells = [f"{counts[(level, stage)]} ({deviation(counts[(level, stage)], estimate)})" for stage in stages]
+        print(f"{label:22s} {estimate:9d} {cells[0]:>16s} {cells[1]:>16s} {cells[2]:>16s}")
+    block_estimate = TILES * ESTIMATES["bfp_tile"] + ESTIMATES["bfp_top"]
+    block = [TILES * counts[("bfp_tile", stage)] + counts[("bfp_top", stage)] for stage in stages]
+    cells = [f"{value} ({deviation(value, block_estimate)})" for value in block]
+    print(f"{'block, 8 tiles and top':22s} {block_estimate:9d} {cells[0]:>16s} {cells[1]:>16s} {cells[2]:>16s}")
+    print(f"macros of the block: {TILES * macros['bfp_tile']} (estimate {TILES * MACROS_PER_TILE})")
+
+
+if __name__ == "__main__":
+    main()
