@@ -36,7 +36,9 @@
       "tb/bfp_tb_pkg.sv",
       "tb/bfp_tile_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

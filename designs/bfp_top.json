@@ -59,7 +59,9 @@
       "tb/bfp_tb_pkg.sv",
       "tb/bfp_top_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -20,7 +20,7 @@ tile_script = $(call layout_script,bfp_tile,$(TILE_WORK),$(1)) $(3) > $(TILE_WOR
 
 # clock tree
 $(TILE_WORK)/cts.sha: FORCE
-	@$(call stamp,$@,$(TILE_FLOW_FILES) flow/bfp_tile/clock_trunk.tcl flow/bfp_tile/global_route.tcl flow/bfp_tile/cts_prepare.tcl flow/bfp_tile/cts_finish.tcl flow/bfp_tile/report_stage.tcl)
+	@$(call stamp,$@,$(TILE_FLOW_FILES) flow/bfp_tile/clock_trunk.tcl flow/bfp_tile/global_route.tcl flow/bfp_tile/cts_prepare.tcl flow/bfp_tile/cts_finish.tcl flow/bfp_tile/report_stage.tcl flow/report_common.tcl)
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_WORK)/cts.sha
 	rm -f $(TILE_RESULTS)/4_* $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
 	$(call tile_step,do-cts,cts)
@@ -78,7 +78,7 @@ tile-views: $(TILE_VIEWS)/bfp_tile.lef $(foreach corner,slow fast typical,$(TILE
 TILE_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x64.lef fakeregfile_64x64.lef)
 $(TILE_WORK)/reports.sha: FORCE
-	@$(call stamp,$@,$(TILE_FLOW_FILES) flow/bfp_tile/report_stage.tcl scripts/clock_trunk_layers.tcl scripts/utilization.tcl flow/layout_image.tcl)
+	@$(call stamp,$@,$(TILE_FLOW_FILES) flow/bfp_tile/report_stage.tcl flow/report_common.tcl scripts/clock_trunk_layers.tcl scripts/utilization.tcl flow/layout_image.tcl)
 $(TILE_CHECKS)/final_summary.rpt: $(TILE_RESULTS)/6_final.odb $(TILE_WORK)/reports.sha
 	mkdir -p $(TILE_CHECKS)
 	$(call tile_script,flow/bfp_tile/report_stage.tcl,final_report,REPORT_STAGE=6_final CORNERS="slow fast typical")
