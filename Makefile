@@ -92,17 +92,35 @@ ci: longlife ci-bench-bfp_tile ci-bench-bfp_top tile-place tile-check tile-prove
 	@echo "ci: all checks passed"
 include scripts/checks.mk
 
-# hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and constraints
+# hand-off views of both levels: the routed database and DEF, GDS, LEF, Liberty at three corners, routed
+# netlist, SPEF, the constraints of each mode written out at the slow and fast corners, and the source
+# constraints with the long-life run-time files that they read; then the top's views are tried in a fresh
+# session as chip integration would read them (scripts/try_views.tcl)
 HANDOFF := $(BUILD)/handoff
-views: tile tile-views top
+HANDOFF_SDC = $(foreach mode,func shift,$(foreach corner,slow fast,$(1).$(mode).$(corner).sdc))
+views: tile tile-views tile-sdc top top-views top-sdc
+	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/bfp_tile $(HANDOFF)/bfp_top $(HANDOFF)/constraints
-	cp $(BUILD)/bfp_tile/final/bfp_tile.gds $(BUILD)/bfp_tile/views/bfp_tile.lef $(BUILD)/bfp_tile/views/bfp_tile_*.lib $(HANDOFF)/bfp_tile/
+	cp $(TILE_RESULTS)/6_final.odb $(HANDOFF)/bfp_tile/bfp_tile.odb
+	cp $(TILE_FINAL)/bfp_tile.def $(TILE_FINAL)/bfp_tile.gds $(TILE_VIEWS)/bfp_tile.lef $(TILE_VIEWS)/bfp_tile_*.lib \
+		$(addprefix $(TILE_VIEWS)/,$(call HANDOFF_SDC,bfp_tile)) $(HANDOFF)/bfp_tile/
 	cp $(TILE_RESULTS)/6_final.v $(HANDOFF)/bfp_tile/bfp_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(HANDOFF)/bfp_tile/bfp_tile.spef
-	cp $(BUILD)/bfp_top/final/bfp_top.gds $(HANDOFF)/bfp_top/
+	cp $(TOP_RESULTS)/6_final.odb $(HANDOFF)/bfp_top/bfp_top.odb
+	cp $(TOP_FINAL)/bfp_top.def $(TOP_FINAL)/bfp_top.gds $(TOP_VIEWS)/bfp_top.lef $(TOP_VIEWS)/bfp_top_*.lib \
+		$(addprefix $(TOP_VIEWS)/,$(call HANDOFF_SDC,bfp_top)) $(HANDOFF)/bfp_top/
 	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/bfp_top/bfp_top.v
 	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/bfp_top/bfp_top.spef
-	cp constraints/bfp_tile.sdc constraints/bfp_top.sdc $(BUILD)/longlife/bfp_tile.tcl $(BUILD)/longlife/bfp_top.tcl $(HANDOFF)/constraints/
+	cp constraints/bfp_tile.sdc constraints/bfp_top.sdc $(BUILD)/longlife/bfp_tile.tcl $(BUILD)/longlife/bfp_top.tcl \
+		$(HANDOFF)/constraints/
+	for corner in slow typical fast; do \
+		VIEW_LEF=$(HANDOFF)/bfp_top/bfp_top.lef VIEW_LIB=$(HANDOFF)/bfp_top/bfp_top_$$corner.lib \
+		TOP_DEF=$(HANDOFF)/bfp_top/bfp_top.def VIEW_CORNER=$$corner TRY_REPORT=$(HANDOFF)/try_views_$$corner.rpt \
+		openroad -exit -no_splash scripts/try_views.tcl > $(HANDOFF)/try_views_$$corner.log 2>&1 \
+			|| { tail -20 $(HANDOFF)/try_views_$$corner.log; exit 1; }; \
+	done
+	cat $(HANDOFF)/try_views_*.rpt
+	ls -l $(HANDOFF)/bfp_tile $(HANDOFF)/bfp_top $(HANDOFF)/constraints
 
 # every level from the RTL to GDS, the whole sign-off of each, the tile first, then the own checks
 # The committed IR-drop feed points are generated from the routed DEFs; they must match the layout

@@ -1,48 +1,190 @@
 Novelda-BFP integration notes
 =============================
 
-The block is delivered as ``bfp_top`` with its eight tiles merged, or as the top and one tile abstract. ``make views``
-writes the hand-off views into ``build/handoff``: each level's GDS, the tile's LEF and its Liberty at the slow, typical
-and fast corners, each level's routed netlist and SPEF, and the constraints with the long-life run-time files that they
-read. Timing figures that pass through the SRAM macros rest on their typical-only views and are estimates.
+The block is delivered as ``bfp_top`` with its eight tiles merged, or as the top and one tile abstract. Chip
+integration places four of them, one for each HBM stack. ``make views`` writes the hand-off views of both levels into
+``build/handoff``; the README lists them with the run that made them. Timing figures that pass through the SRAM macros
+rest on their typical-only views and are estimates (section Timing views).
 
-Outline and pins
-----------------
+Outline
+-------
 
-The die is a rectangle of 569.5 x 462.8 um. The row streams, the feedthrough input and both resets enter on the west edge,
-over the spine's band and the west margin, on M4 and M6. The line output and the feedthrough output leave on the east
-edge. ``core_clk`` and ``fabric_clk`` enter on the north edge at the middle channel. The scan ports are on the south edge.
-Signals use M1 to M7. M8 and M9 carry power only.
+The die is a rectangle of 557.66 x 455.22 um (253,857 um2), with eight tiles of 125.66 x 169.56 um in two rows of four,
+11.72 um channels between the tiles of a row and a 96.12 um spine between the rows. The specification derives these
+sizes (section Floorplan) and the floorplan steps of both levels build them. Signals use M1 to M7; M8 and M9 carry the
+supply mesh only. The abstract (``bfp_top.lef``) blocks every layer that the block uses over its whole area.
 
-Power
------
+Pins
+----
 
-The block is fed at a bump array on its M9 mesh. The bumps of each rail stand 43.2 um apart in both directions, and the
-other rail's bumps are offset by half a pitch, so that every fourth M9 strap of a rail carries a bump every 43.2 um. Each
-bump is a pad of 16 um over its strap. The sign-off IR run of the top is fed at exactly these points, and each tile counts
-with its own sign-off run's power. The tile is fed only where the top's M7 via stacks meet its M6 straps, at the
-tile-relative positions listed in the tile's configuration, so that the drop along the tile's straps is counted in the
-tile's own run. The 2% static-drop limit per rail is shared as 0.6% in the tile and 1.4% at the top, at the slow corner.
+Every signal pin stands on the die's edge. The table gives each port family, its edge, its layer, the number of pins
+on each layer and where along the edge they lie (y from the south edge for the east and west edges, x from the west
+edge for the north and south edges), as the abstract has them; the routed DEF agrees pin for pin (run record
+views_01).
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-``core_clk`` (1.0 GHz) and ``fabric_clk`` (0.9 GHz) are asynchronous to each other and share no logic. Each raw reset is
-active low and may be asserted and released asynchronously. It must stay low for at least four cycles of its own clock.
-A reset of one domain leaves the other running. After a core reset the row streams accept nothing until every tile has
-cleared its filter, about 272 core cycles after the reset ends.
+   * - Ports
+     - Edge
+     - Layers (pins)
+     - Span (um)
+   * - ``s_row0_tdata``, ``s_row0_tkeep``, ``s_row0_tuser``, ``s_row0_tlast``, ``s_row0_tvalid``, ``s_row0_tready``
+     - west
+     - M4 (330), M6 (250)
+     - 243.6 to 278.8
+   * - ``ft_in_data``
+     - west
+     - M4 (300), M6 (220)
+     - 211.7 to 243.3
+   * - ``s_row1_tdata``, ``s_row1_tkeep``, ``s_row1_tuser``, ``s_row1_tlast``, ``s_row1_tvalid``, ``s_row1_tready``
+     - west
+     - M4 (333), M6 (247)
+     - 176.4 to 211.6
+   * - ``core_rst_n``, ``fabric_rst_n``
+     - west
+     - M6, M4
+     - 243.5, 243.4
+   * - ``m_line_tdata``, ``m_line_tkeep``, ``m_line_tuser``, ``m_line_tlast``, ``m_line_tvalid``, ``m_line_tready``
+     - east
+     - M4 (322), M6 (262)
+     - 224.6 to 278.8
+   * - ``ft_out_data``
+     - east
+     - M4 (295), M6 (225)
+     - 176.4 to 224.6
+   * - ``core_clk``, ``fabric_clk``
+     - north
+     - M7
+     - 278.5, 279.0 (the middle channel)
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+     - M5 (48), M7 (29)
+     - 133.7 to 423.9
 
-Port timing
------------
+The west and east pins stand on 102.4 um centred on the spine (176.4 to 278.8 um), on 45% of the M4 and M6 tracks
+there.
 
-Inputs are budgeted 400 ps on the row streams and 500 ps on the feedthrough, outputs 500 ps on both clocks, against the
-mean clock arrival at the port registers, with a ``BUFx4_ASAP7_75t_R`` driver and a 10 fF load. The same budgets hold in
-the shift mode.
+Power and bumps
+---------------
+
+The block is fed at a bump array on its M9 mesh: straps of 1.8 um in pairs every 10.8 um on M8 and M9. The bumps of
+each rail stand 43.2 um apart in both directions, and the other rail's bumps are offset by half a pitch, so that every
+fourth M9 strap of a rail carries a bump every 43.2 um: 130 bumps of each rail on 13 of the 51 straps of that rail. Each
+bump is a pad of 16 um over its strap. ``signoff/bfp_top.sources.toml`` lists the feed points, written from the routed
+DEF by ``signoff/bfp_top_sources.py``; the sign-off IR run of the top is fed at exactly these points, and each tile
+counts with its own sign-off run's power. A tile is fed only where the top's M7 via stacks meet its M6 straps, at the
+13 positions of each rail listed in the tile's configuration (``TILE_STACKS_VDD``, ``TILE_STACKS_VSS``), so that the drop
+along the tile's straps is counted in the tile's own run. The 2% static-drop limit per rail is shared as 0.6% in the
+tile and 1.4% at the top, at the slow corner; the README gives the figures. The supplies are ``VDD`` and ``VSS`` at
+0.63 V (SS), one domain, no power switch.
+
+Clocks
+------
+
+``core_clk`` (1.0 GHz) and ``fabric_clk`` (0.9 GHz) are asynchronous to each other and share no logic: no data crosses
+between them. Each enters on M7 at the north edge, in the middle channel; the top's clock trunks run on M6 and M7 and
+the tiles' on M5 and M6. The insertion delay from each clock pin to the block's registers, as the top's timing
+views give it (the least and the most clock tree path at the pin, at the smallest input slew of the tables):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Slow (SS, aged)
+     - Typical
+     - Fast
+   * - ``core_clk``, top registers
+     - 573 to 653 ps
+     - 415 to 482 ps
+     - 323 to 385 ps
+   * - ``fabric_clk``
+     - 394 to 437 ps
+     - 281 to 324 ps
+     - 217 to 260 ps
+   * - ``core_clk`` at a tile's pin to the tile's registers
+     - 248 to 298 ps
+     - 177 to 219 ps
+     - 136 to 175 ps
+
+The port budgets count from the mean arrival at the port registers, so a chip clock that reaches the block's clock pin
+at time 0 has the budgets' reference about 613 ps (``core_clk``) and 416 ps (``fabric_clk``) later at SS. The skew
+through both levels is at most 100 ps for each clock; the README gives the figures.
+
+Resets
+------
+
+Each raw reset is active low and may be asserted and released asynchronously; both edges pass through a two-flop
+synchronizer in the top, and no register of the block is reset asynchronously.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - What it does alone
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles low
+     - Closes the row streams and the line output within two edges of the synchronizer's first sample, then resets
+       the row inputs, the dispatcher, the tiles, the merge chain, the output assembler and every counter, and
+       discards every beat, tuple and line in the block. After release the tiles clear their filters: ``s_row0_tready`` and ``s_row1_tready`` rise about 272
+       core cycles after the reset ends. The feedthrough keeps running.
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` cycles low
+     - Clears the feedthrough's two stages to 0; the core domain keeps running with no effect on its traffic.
+
+The *Novelda-BFP interface* (section Resets) gives the edge-by-edge sequences.
 
 Test
 ----
 
-``scan_en`` is 1 in the shift mode, with both clocks at 10 ns from the tester. There are 38 chains: 0 to 31 are the
-tiles' (tile ``t`` chain ``c`` at ``4t + c``), 32 to 35 are the top's on ``core_clk`` and 36 and 37 the top's on
-``fabric_clk``. The tile chains' scan inputs and outputs pass through an AND with ``scan_en``, so they read 0 in the
-functional mode. ASAP7's scan flip-flop has only an inverted output, so each chain inverts at every flip-flop.
+``scan_en`` is 1 in the shift mode, with both clocks at 10 ns from the tester, and 0 in the functional mode. There are 38
+chains, each from ``scan_in[n]`` to ``scan_out[n]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops
+   * - 0 to 31: tile ``t``, chain ``c`` at ``4t + c``
+     - ``core_clk``
+     - 1,210 or 1,211 each
+   * - 32 to 35: the top's
+     - ``core_clk``
+     - 1,665 or 1,666 each
+   * - 36 and 37: the top's
+     - ``fabric_clk``
+     - 521 or 522 each
+
+Shift protocol: hold ``scan_en`` at 1 and both resets high, run both clocks at 10 ns, and shift 1,666 cycles to load or
+unload every chain. ASAP7's scan flip-flop has only an inverted output, so each bit is inverted at every flip-flop; a
+chain with an odd number of flip-flops returns the pattern inverted. The tile chains' scan inputs and outputs pass
+through an AND with ``scan_en``, so they read 0 in the functional mode. ``make check-scan-top`` shifts a random pattern
+through every chain of the routed netlists with the kit's cell models. No chain ends on a synchronizer's first stage.
+Capture and ATPG patterns are not part of the hand-off.
+
+Timing views
+------------
+
+``bfp_top_slow.lib``, ``bfp_top_typical.lib`` and ``bfp_top_fast.lib`` (and the tile's) are written from the routed
+database and its SPEF, each corner in a session of its own, from the constraints without input drivers. The slow view
+is at SS with the long-life set-up in force (late cell derate 1.092 on data cells); the fast view at FF without aging.
+Every path that passes through an SRAM (``fakeram_256x64``, ``fakeregfile_64x64``) rests on the macros' typical-only
+Liberty with a derate of 0.90 and 1.10 (1.144 aged), so those figures, and power and IR drop, are estimates. The views'
+arcs count from the block's clock pins with the block's tree inside them: read them with a propagated clock at the pin;
+with an ideal clock the reader takes the tree's delay off once more. Run record views_01 gives a trial of the top's
+views in an empty design: every pin matched, and the functional ports met their budgets at all three corners.
+
+Constraints of each mode (``func``, ``shift``) are written out whole for the slow and the fast corner
+(``bfp_top.func.slow.sdc`` and so on); the source constraints (``constraints/``) take the mode from ``SIGNOFF_MODE``
+and read the long-life run-time file (``build/longlife/LEVEL.tcl``, written by ``scripts/longlife.tcl``) and the
+sign-off command's port-budget helper.
+
+Rebuilding
+----------
+
+From a checkout, with the tools that the README lists: ``make tile`` builds the tile to GDS, ``make tile-views`` its
+abstract and timing views, ``make top`` the top around them, and ``make views`` all hand-off views with the trial.
+``make signoff`` rebuilds both levels from the RTL, runs the whole sign-off of each and the project's own checks. The
+router's results repeat exactly at its fixed thread count (8), so a rebuild gives the same DEFs.

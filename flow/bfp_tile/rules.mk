@@ -1,5 +1,5 @@
 # tile clock tree, routing, final layout, views and reports, after tile-place
-.PHONY: tile-cts tile-route tile tile-views tile-reports
+.PHONY: tile-cts tile-route tile tile-views tile-sdc tile-reports
 
 TILE_REPORTS := $(subst /results/,/reports/,$(TILE_RESULTS))
 TILE_LOGS := $(subst /results/,/logs/,$(TILE_RESULTS))
@@ -65,13 +65,19 @@ tile: $(TILE_FINAL)/bfp_tile.def $(TILE_FINAL)/bfp_tile.gds
 # timing views, one session for each corner, and the abstract in a session of its own
 # The constraints are read without the input drivers (TIMING_VIEWS), so no driver enters the arcs.
 $(TILE_WORK)/views.sha: FORCE
-	@$(call stamp,$@,$(TILE_FLOW_FILES) flow/bfp_tile/views.tcl)
+	@$(call stamp,$@,$(TILE_FLOW_FILES) flow/views.tcl)
 tile_kit_corner = $(if $(filter slow,$(1)),WC,$(if $(filter fast,$(1)),BC,TC))
 $(TILE_VIEWS)/bfp_tile_%.lib: $(TILE_RESULTS)/6_final.odb $(TILE_WORK)/views.sha
-	$(call tile_script,flow/bfp_tile/views.tcl,views_$*,TIMING_VIEWS=1 CORNERS=$* CORNER=$(call tile_kit_corner,$*) VIEWS_DIR=$(abspath $(TILE_VIEWS)))
+	$(call tile_script,flow/views.tcl,views_$*,TIMING_VIEWS=1 CORNERS=$* CORNER=$(call tile_kit_corner,$*) VIEWS_DIR=$(abspath $(TILE_VIEWS)) VIEW_CONSTRAINTS=$(abspath constraints/bfp_tile.sdc))
 $(TILE_VIEWS)/bfp_tile.lef: $(TILE_RESULTS)/6_final.odb $(TILE_WORK)/views.sha
-	$(call tile_script,flow/bfp_tile/views.tcl,views_abstract,VIEW_ABSTRACT=1 VIEWS_DIR=$(abspath $(TILE_VIEWS)))
+	$(call tile_script,flow/views.tcl,views_abstract,VIEW_ABSTRACT=1 VIEWS_DIR=$(abspath $(TILE_VIEWS)))
+# the constraints of each mode at the slow and the fast corner, written out whole for the hand-off
+$(TILE_VIEWS)/bfp_tile.%.sdc: $(TILE_RESULTS)/6_final.odb $(TILE_WORK)/views.sha
+	$(call tile_script,flow/views.tcl,views_sdc_$*,VIEW_SDC_MODE=$(word 1,$(subst ., ,$*)) CORNERS=$(word 2,$(subst ., ,$*)) \
+		CORNER=$(call tile_kit_corner,$(word 2,$(subst ., ,$*))) VIEWS_DIR=$(abspath $(TILE_VIEWS)) \
+		VIEW_CONSTRAINTS=$(abspath constraints/bfp_tile.sdc))
 tile-views: $(TILE_VIEWS)/bfp_tile.lef $(foreach corner,slow fast typical,$(TILE_VIEWS)/bfp_tile_$(corner).lib)
+tile-sdc: $(foreach mode,func shift,$(foreach corner,slow fast,$(TILE_VIEWS)/bfp_tile.$(mode).$(corner).sdc))
 
 # the tile's own reports: routed timing, clock trunk layers, utilization and the layout picture
 # The routed figures take the typical corner too, for its own limit on clock pin slew.

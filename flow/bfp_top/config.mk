@@ -17,6 +17,8 @@ export ADDITIONAL_LEFS = $(TILE_VIEWS)/bfp_tile.lef
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(TILE_VIEWS)/bfp_tile_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(TILE_VIEWS)/bfp_tile_fast.lib)
 export ADDITIONAL_LIBS = $(wildcard $(TILE_VIEWS)/bfp_tile_slow.lib)
+# the typical corner serves the top's own timing view of that corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(wildcard $(TILE_VIEWS)/bfp_tile_typical.lib)
 
 # constraints
 export SDC_FILE = $(PROJECT_ROOT)/constraints/bfp_top.sdc

@@ -1,5 +1,5 @@
 # top synthesis, placement and global route, with the tile as a hardened block
-.PHONY: top-synth top-tile-abstract top-place top-groute
+.PHONY: top-synth top-tile-abstract top-place top-groute top-views top-sdc
 
 # The design file lists the RTL; a plain file list can stand in for it (TOP_SOURCES=FILE).
 TOP_SOURCES ?= designs/bfp_top.json
@@ -12,11 +12,13 @@ top_tile_views = $(TOP_TILE_VIEWS)/bfp_tile.lef $(wildcard $(TOP_TILE_VIEWS)/bfp
 
 TOP_REPORTS := $(subst /results/,/reports/,$(TOP_RESULTS))
 TOP_LONGLIFE := $(BUILD)/longlife/bfp_top.tcl
-TOP_FLOW_FILES := flow/bfp_top/*.tcl flow/bfp_top/config.mk flow/*.tcl constraints/bfp_top.sdc $(TOP_LONGLIFE)
+TOP_FLOW_FILES := flow/bfp_top/*.tcl flow/bfp_top/config.mk $(filter-out flow/views.tcl,$(wildcard flow/*.tcl)) \
+	constraints/bfp_top.sdc $(TOP_LONGLIFE)
 # placement is redone only for the scripts of the stages up to it
 TOP_BACK_FILES := flow/bfp_top/clock_trunk.tcl flow/bfp_top/cts_prepare.tcl flow/bfp_top/cts_finish.tcl \
 	flow/bfp_top/tile_insertion.tcl flow/bfp_top/global_route.tcl flow/bfp_top/report_stage.tcl
-TOP_PLACE_FILES = $(filter-out $(TOP_BACK_FILES),$(wildcard flow/bfp_top/*.tcl)) flow/bfp_top/config.mk flow/*.tcl \
+TOP_PLACE_FILES = $(filter-out $(TOP_BACK_FILES),$(wildcard flow/bfp_top/*.tcl)) flow/bfp_top/config.mk \
+	$(filter-out flow/views.tcl,$(wildcard flow/*.tcl)) \
 	constraints/bfp_top.sdc $(TOP_LONGLIFE)
 
 # west pins: highest use of M4 and M6 over the west 30 um, in percent
@@ -165,3 +167,23 @@ $(TOP_FINAL)/bfp_top.png: $(TOP_FINAL)/bfp_top.def flow/layout_image.tcl
 	test -s $@
 top-reports: $(TOP_CHECKS)/final_summary.rpt $(TOP_CHECKS)/clock_trunk.rpt $(TOP_FINAL)/bfp_top.png
 	cat $(filter %.rpt,$^)
+
+# timing views of the routed top, one session for each corner, and its abstract in a session of its own, as
+# for the tile: the constraints are read without the input drivers (TIMING_VIEWS), so no driver enters the arcs
+TOP_VIEWS := $(BUILD)/bfp_top/views
+top_kit_corner = $(if $(filter slow,$(1)),WC,$(if $(filter fast,$(1)),BC,TC))
+# $(call top_view,LOG,SETTINGS)
+top_view = $(call layout_script,bfp_top,$(abspath $(TOP_WORK)),flow/views.tcl) TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) \
+	VIEWS_DIR=$(abspath $(TOP_VIEWS)) $(2) > $(TOP_WORK)/$(1).log 2>&1 || { tail -30 $(TOP_WORK)/$(1).log; exit 1; }
+$(TOP_WORK)/views.sha: FORCE
+	@$(call stamp,$@,$(TOP_FLOW_FILES) flow/views.tcl $(top_tile_views))
+$(TOP_VIEWS)/bfp_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/views.sha
+	$(call top_view,views_$*,TIMING_VIEWS=1 CORNERS=$* CORNER=$(call top_kit_corner,$*) VIEW_CONSTRAINTS=$(abspath constraints/bfp_top.sdc))
+$(TOP_VIEWS)/bfp_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/views.sha
+	$(call top_view,views_abstract,VIEW_ABSTRACT=1)
+# the constraints of each mode at the slow and the fast corner, written out whole for the hand-off
+$(TOP_VIEWS)/bfp_top.%.sdc: $(TOP_RESULTS)/6_final.odb $(TOP_WORK)/views.sha
+	$(call top_view,views_sdc_$*,VIEW_SDC_MODE=$(word 1,$(subst ., ,$*)) CORNERS=$(word 2,$(subst ., ,$*)) \
+		CORNER=$(call top_kit_corner,$(word 2,$(subst ., ,$*))) VIEW_CONSTRAINTS=$(abspath constraints/bfp_top.sdc))
+top-views: $(TOP_VIEWS)/bfp_top.lef $(foreach corner,slow fast typical,$(TOP_VIEWS)/bfp_top_$(corner).lib)
+top-sdc: $(foreach mode,func shift,$(foreach corner,slow fast,$(TOP_VIEWS)/bfp_top.$(mode).$(corner).sdc))
