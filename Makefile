@@ -11,7 +11,7 @@ json_files = $(shell python3 -c "import json,sys; d=json.load(open('designs/$(1)
 TILE_RTL := $(call json_files,bfp_tile)
 TOP_RTL := $(if $(wildcard designs/bfp_top.json),$(call json_files,bfp_top))
 
-.PHONY: all ci test longlife hash synth tile-place tile-size tile top-place top views signoff sources-check check-sources clean FORCE
+.PHONY: all ci test longlife hash synth tile-place tile-size tile top-place top views signoff release sources-check check-sources clean FORCE
 all: tile
 
 # content stamps: a stage is redone when the content of its inputs changes, not their dates
@@ -139,3 +139,9 @@ signoff: longlife tile tile-views tile-reports top top-reports sources-check
 	$(call signoff_run,signoff/bfp_tile.toml,$(SIGNOFF_OUT)/bfp_tile,)
 	$(call signoff_run,signoff/bfp_top.toml,$(SIGNOFF_OUT)/bfp_top,)
 	$(MAKE) own-checks
+
+# release: after the whole sign-off, both levels again with the release bars, under which no item may be open,
+# and the hand-off views
+release: signoff views
+	$(call signoff_run,signoff/bfp_tile.toml,$(SIGNOFF_OUT)/release_bfp_tile,--release)
+	$(call signoff_run,signoff/bfp_top.toml,$(SIGNOFF_OUT)/release_bfp_top,--release)

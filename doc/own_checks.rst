@@ -99,6 +99,19 @@ Checks
        and final netlists. It stops on a missing count, a cell of no known library or a cell it cannot give to a
        unit.
      - none (estimates of 24,000, 14,000 and 206,000 cells)
+   * - ``try_views.tcl``
+     - ``views``
+     - The top's hand-off views read as chip integration would: the kit's technology and cells, the top's LEF and one
+       timing view, in an empty design holding one ``bfp_top``. Every signal port of the routed DEF must have a pin of
+       its name in the LEF on the same edge and layer, and none more; the functional ports are then timed from the view
+       against the specification's budgets, counted from the mean register arrival that the view's clock tree paths
+       give, at each of the three corners.
+     - every pin matched; port setup and hold WNS at least 0
+   * - ``drc_windows.py``
+     - by hand, on sign-off run folders
+     - The windows that sign-off DRC runs judged, as cells of the die's window grid, and the distinct windows over
+       several runs (``--seed``). It stops when a run's streams do not match the count its report gives.
+     - none (a record of coverage)
    * - ``bfp_tile_sources.py``, ``bfp_top_sources.py`` (in ``signoff/``)
      - ``sources-check``, ``check-sources``
      - The IR-drop feed points that the sign-off configurations include are generated from the routed DEFs and
@@ -191,6 +204,12 @@ outside the repository.
        87.81% against 52%, status 1 (the limit was then an upper bound alone). An oversized outline: the placed tile
        of window depth 9 on the outline of 45% growth (core 124.85 x 169.29 um), 48.49% against the band of 51% to
        53%, status 1.
+   * - ``try_views.tcl``
+     - A copy of the top's LEF with ``s_row0_tdata[0]`` moved from M4 to M2: 2,864 of 2,865 ports matched, status 1.
+       The first version read the view with an ideal clock at the block's pins and reported port setup -406.6 ps at
+       the slow corner, a fault of the script (run record views_01).
+   * - ``drc_windows.py``
+     - A copy of a tile DRC run folder with one of its 45 window streams removed: stopped with status 1.
    * - ``cell_breakdown.py``, ``cell_counts.py``
      - The top's synthesized netlist with one cell renamed to a size the library lacks: stopped with status 1. A
        layout log without its count line: stopped with status 1.
