@@ -5,10 +5,12 @@ usage: $PYTHON_EXE scripts/drc_windows.py RUN_FOLDER [RUN_FOLDER ...]
 Each RUN_FOLDER is a sign-off output folder: drc/ holds the window streams (windowN.gds) and report.json the
 drc check's note "the deck ran on N of the die's M windows". A window's stream holds every shape that meets the
 window, whole, and the die's outline. The die is taken as a grid of windows of about 10 um, ceil(width / 10)
-by ceil(height / 10), which must give M; a window is the grid cell that holds the median of the centres of its
-stream's layer boxes (the outline's layer left out). Prints, for each run, its windows and the cells they
-fall in, and, last, the distinct cells over the runs. Exit 1 when a folder has no window or no such note, the
-grid does not give M, a stream cannot be read, or two windows of one run fall in one cell.
+by ceil(height / 10), which must give M. A stream also holds shapes of a margin around its window, so the
+window is the grid cell, near the median of the centres of the stream's layer boxes (the outline's layer left
+out), that the most of its shapes touch; at least half of them must. Prints, for each run, its windows and
+the cells they fall in, and, last, the distinct cells over the runs. Exit 1 when a folder has no window or no
+such note, the grid does not give M, a stream cannot be read, no cell takes half its shapes, or two windows
+of one run fall in one cell.
 """
 import json
 import math
@@ -62,17 +64,30 @@ def cells(folder):
         if columns * rows != total:
             fail(f"a grid of {columns} x {rows} windows on {outline} does not give the {total} windows of the note")
         grid = (columns, rows, outline.width() / columns, outline.height() / rows)
+        layers = []
         centres = []
         for index in layout.layer_indexes():
             box = top.dbbox_per_layer(index)
             if box.empty() or box == outline:
                 continue
+            layers.append(index)
             centres.append(box.center())
         if not centres:
             fail(f"{stream} holds no shape but the outline")
-        x = statistics.median(point.x for point in centres)
-        y = statistics.median(point.y for point in centres)
-        found.append((min(int(x / grid[2]), columns - 1), min(int(y / grid[3]), rows - 1)))
+        x = min(int(statistics.median(point.x for point in centres) / grid[2]), columns - 1)
+        y = min(int(statistics.median(point.y for point in centres) / grid[3]), rows - 1)
+        shapes = sum(top.shapes(index).size() for index in layers)
+        best = None
+        for column in range(max(0, x - 2), min(columns, x + 3)):
+            for row in range(max(0, y - 2), min(rows, y + 3)):
+                cell = db.DBox(column * grid[2] + 0.001, row * grid[3] + 0.001,
+                               (column + 1) * grid[2] - 0.001, (row + 1) * grid[3] - 0.001)
+                touching = sum(1 for index in layers for _ in top.shapes(index).each_touching(cell))
+                if best is None or touching > best[0]:
+                    best = (touching, column, row)
+        if best[0] < shapes / 2:
+            fail(f"{stream}: no grid cell touches half of its {shapes} shapes")
+        found.append((best[1], best[2]))
     if len(set(found)) != len(found):
         fail(f"two windows of {folder} fall in one grid cell")
     return found, total, grid
