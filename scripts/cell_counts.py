@@ -2,8 +2,9 @@
 """Cell counts of the tile, the top's own cells and the block (eight tiles and the top) beside the estimates.
 
 usage: cell_counts.py --tile-synth LOG --top-synth LOG --layout-log LOG [--layout-log LOG ...]
-Each synthesis log gives a line "cells N"; each layout log a line "cells: LEVEL STAGE, N cells, ..." from
-scripts/layout_cells.tcl. Exit 1 when a count is missing. The estimates are those of the specification.
+Each synthesis log gives a line "cells N", which counts the macros and hardened blocks too; each layout log a line
+"cells: LEVEL STAGE, N cells, R registers, M macros, B hardened blocks" from scripts/layout_cells.tcl, whose
+macros and blocks are taken off the synthesis count, so that every count is of standard cells. Exit 1 when a count is missing. The estimates are those of the specification.
 """
 import argparse
 import re
@@ -36,14 +37,21 @@ def main():
     counts = {("bfp_tile", "synthesis"): synth_count(args.tile_synth),
               ("bfp_top", "synthesis"): synth_count(args.top_synth)}
     macros = {}
+    boxes = {}
     for path in args.layout_log:
-        found = re.findall(r"^cells: (\S+) (\S+), (\d+) cells, (\d+) registers, (\d+) macros", Path(path).read_text(),
-                           re.M)
+        found = re.findall(r"^cells: (\S+) (\S+), (\d+) cells, (\d+) registers, (\d+) macros, (\d+) hardened blocks",
+                           Path(path).read_text(), re.M)
         if not found:
             fail(f"no cell count in {path}")
-        level, stage, cells, _, macro_count = found[-1]
+        level, stage, cells, _, macro_count, block_count = found[-1]
         counts[(level, {"3_place": "placed", "6_final": "final"}[stage])] = int(cells)
         macros[level] = int(macro_count)
+        if boxes.setdefault(level, int(macro_count) + int(block_count)) != int(macro_count) + int(block_count):
+            fail(f"the layouts of {level} hold different numbers of macros and blocks")
+    for level in ESTIMATES:
+        if level not in boxes:
+            fail(f"no layout count of {level}")
+        counts[(level, "synthesis")] -= boxes[level]
     stages = ["synthesis", "placed", "final"]
     for level in ESTIMATES:
         for stage in stages:
