@@ -60,3 +60,12 @@ signoff_tile_04,bfp_tile,sign-off,33.1,0.0,8.5,0,0,4333.4,4623828,make signoff f
 signoff_top_03,bfp_top,sign-off,51.8,0.0,5.8,0,0,9983.1,4623828,make signoff from a fresh clone; DEF identical to top_11; SIGNOFF PASS (30 checks); long_batch bench run; mutants 30/30 and 19/20; own checks pass
 signoff_tile_05,bfp_tile,sign-off,33.1,0.0,8.5,0,0,4333.4,a5345ba,make signoff from a fresh clone; DEF identical to tile_15; SIGNOFF PASS (30 checks); faults 2 of 2
 signoff_top_04,bfp_top,sign-off,51.8,0.0,5.8,0,0,9983.1,a5345ba,make signoff from a fresh clone; DEF identical to top_11; SIGNOFF PASS (31 checks); faults 5 of 5; own checks pass
+tile_16,bfp_tile,placement,62.3,0.0,,,,,3e45b7e,window depths 8 to 12 placed with the frozen flow: 21970 23565 25048 26287 27246 cells; depth 9 nearest 24000
+tile_17,bfp_tile,final,34.8,0.0,9.4,0,0,4180.7,dc56836,window depth 9 on the outline of 37% growth; tile 125.658 x 169.56 um; utilization 51.93%
+top_12,bfp_top,final,62.7,0.0,10.8,0,0,10007.4,dc56836,top around the depth-9 tile; die 557.658 x 455.22 um; channels 11.718 um
+signoff_tile_06,bfp_tile,sign-off,41.6,0.0,9.1,0,0,4099.3,c79b8c8,make release from a fresh clone; DEF identical to tile_17; SIGNOFF PASS (30 checks)
+signoff_top_05,bfp_top,sign-off,72.8,0.0,10.7,0,0,9480.6,c79b8c8,make release from a fresh clone; DEF identical to top_12; SIGNOFF PASS (31 checks); survivors 16 and 92
+drc_seeds_01,both,drc,,,,,0,,395a354,seeds 2 to 7 on the tile and 2 and 3 on the top; all pass; 115 of 221 and 935 of 2576 windows judged over all seeds
+views_01,bfp_top,views,,,,,,,ddfb4b8,top LEF and Liberty in an empty design: 2865 of 2865 pins; port setup +152.6 ps and hold +32.2 ps at worst
+release_tile_01,bfp_tile,release,41.6,0.0,9.1,0,0,4099.3,c79b8c8,signoff run --release in the fresh clone; SIGNOFF PASS (30 checks)
+release_top_01,bfp_top,release,72.8,0.0,10.7,0,0,9480.6,c79b8c8,signoff run --release in the fresh clone; SIGNOFF PASS (31 checks); survivors 16 and 92
