@@ -179,7 +179,7 @@ views in an empty design: every pin matched, and the functional ports met their 
 Constraints of each mode (``func``, ``shift``) are written out whole for the slow and the fast corner
 (``bfp_top.func.slow.sdc`` and so on); the source constraints (``constraints/``) take the mode from ``SIGNOFF_MODE``
 and read the long-life run-time file (``build/longlife/LEVEL.tcl``, written by ``scripts/longlife.tcl``) and the
-sign-off command's port-budget helper.
+sign-off command's port-budget procedures.
 
 Rebuilding
 ----------
