@@ -16,7 +16,7 @@ synthesize = SYNTH_THREADS=$(TOOL_THREADS) $(SYNTHESIS) --run-record $(2)/synth.
 # parallel make looks for too early.
 layout_results = $(2)/results/asap7/$(1)/base
 layout = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/$(1)/config.mk WORK_HOME=$(abspath $(2)) \
-	OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(TOOL_THREADS) \
+	OPENROAD_EXE=$(PLACE_AND_ROUTE) NUM_CORES=$(TOOL_THREADS) ROUTER_HOOKS_TCL=$(abspath tools/router_hooks.tcl) \
 	-o $(abspath $(call layout_results,$(1),$(2)))/1_2_yosys.v \
 	-o $(abspath $(call layout_results,$(1),$(2)))/1_2_yosys.sdc $(3)
 # The netlist and constraints are copied only when their content changed, so that the flow, which

@@ -1,0 +1,16 @@
+# the router's own commands and options, behind names that the layout scripts use
+
+# nets held to a range of layers
+proc route_on_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}
+
+# hold repair
+# By default the router's hold repair also pads ends that meet the margin already, which took thousands
+# of buffers in release 1.0. Only the ends that miss the margin are repaired.
+if {[info commands flow_repair_timing_helper] eq ""} {
+    rename repair_timing_helper flow_repair_timing_helper
+    proc repair_timing_helper {args} {
+        flow_repair_timing_helper {*}$args -hold_missed_only
+    }
+}
