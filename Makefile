@@ -91,6 +91,7 @@ ci-early-bfp_top: $(BUILD)/bfp_top/synth/bfp_top.v
 ci: longlife ci-bench-bfp_tile ci-bench-bfp_top tile-place tile-check tile-prove ci-early-bfp_tile ci-early-bfp_top
 	@echo "ci: all checks passed"
 include scripts/checks.mk
+-include scripts/buffers.mk
 
 # hand-off views of both levels: the routed database and DEF, GDS, LEF, Liberty at three corners, routed
 # netlist, SPEF, the constraints of each mode written out at the slow and fast corners, and the source

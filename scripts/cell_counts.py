@@ -3,8 +3,10 @@
 
 usage: cell_counts.py --tile-synth LOG --top-synth LOG --layout-log LOG [--layout-log LOG ...]
 Each synthesis log gives a line "cells N", which counts the macros and hardened blocks too; each layout log a line
-"cells: LEVEL STAGE, N cells, R registers, M macros, B hardened blocks" from scripts/layout_cells.tcl, whose
-macros and blocks are taken off the synthesis count, so that every count is of standard cells. Exit 1 when a count is missing. The estimates are those of the specification.
+"cells: LEVEL STAGE, N cells, R registers, M macros, B hardened blocks, H hold buffers" from
+scripts/layout_cells.tcl, whose macros and blocks are taken off the synthesis count, so that every count is of
+standard cells. Exit 1 when a count is missing. The estimates are those of the specification, and the hold buffer
+goals those of release 1.1.
 """
 import argparse
 import re
@@ -12,6 +14,7 @@ import sys
 from pathlib import Path
 
 ESTIMATES = {"bfp_tile": 24000, "bfp_top": 14000}
+HOLD_GOALS = {"bfp_tile": 1200, "bfp_top": 4000}
 TILES = 8
 MACROS_PER_TILE = 12
 
@@ -38,12 +41,14 @@ def main():
               ("bfp_top", "synthesis"): synth_count(args.top_synth)}
     macros = {}
     boxes = {}
+    holds = {}
     for path in args.layout_log:
-        found = re.findall(r"^cells: (\S+) (\S+), (\d+) cells, (\d+) registers, (\d+) macros, (\d+) hardened blocks",
-                           Path(path).read_text(), re.M)
+        found = re.findall(r"^cells: (\S+) (\S+), (\d+) cells, (\d+) registers, (\d+) macros, (\d+) hardened blocks, "
+                           r"(\d+) hold buffers$", Path(path).read_text(), re.M)
         if not found:
             fail(f"no cell count in {path}")
-        level, stage, cells, _, macro_count, block_count = found[-1]
+        level, stage, cells, _, macro_count, block_count, hold = found[-1]
+        holds[(level, stage)] = int(hold)
         counts[(level, {"3_place": "placed", "6_final": "final"}[stage])] = int(cells)
         macros[level] = int(macro_count)
         if boxes.setdefault(level, int(macro_count) + int(block_count)) != int(macro_count) + int(block_count):
@@ -74,6 +79,10 @@ def main():
     cells = [f"{value} ({deviation(value, block_estimate)})" for value in block]
     print(f"{'block, 8 tiles and top':22s} {block_estimate:9d} {cells[0]:>16s} {cells[1]:>16s} {cells[2]:>16s}")
     print(f"macros of the block: {TILES * macros['bfp_tile']} (estimate {TILES * MACROS_PER_TILE})")
+    for level, label, _ in rows:
+        if (level, "6_final") not in holds:
+            fail(f"no hold buffer count of the final {level}")
+        print(f"hold buffers, {label}: {holds[(level, '6_final')]} final (goal at most {HOLD_GOALS[level]})")
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 # count every standard cell but taps, fill and decap; registers are the flip-flops among them. On the placed
 # database it also takes setup slack at the slow corner with ideal clocks, as placement leaves the design,
 # on wires estimated from the placement. Prints one line "cells: ..." and exits 1 when a figure cannot
-# be taken.
+# be taken. Hold buffers are the buffers that hold repair put in, by their names (hold*).
 source $::env(SCRIPTS_DIR)/load.tcl
 
 proc fail {message} {
@@ -22,6 +22,7 @@ set cells 0
 set registers 0
 set macros 0
 set blocks 0
+set hold_buffers 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -34,11 +35,12 @@ foreach inst [$block getInsts] {
     if {![$inst isPlaced]} { fail "[$inst getName] is not placed" }
     incr cells
     if {[regexp {^(SDFH|DFF)} [$master getName]]} { incr registers }
+    if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} { incr hold_buffers }
 }
 if {!$cells} { fail "no standard cells in $stage.odb" }
 
-set line [format "cells: %s %s, %d cells, %d registers, %d macros, %d hardened blocks" [$block getName] $stage \
-    $cells $registers $macros $blocks]
+set line [format "cells: %s %s, %d cells, %d registers, %d macros, %d hardened blocks, %d hold buffers" \
+    [$block getName] $stage $cells $registers $macros $blocks $hold_buffers]
 if {$stage eq "3_place"} {
     estimate_parasitics -placement
     set wns [sta::worst_slack_cmd max]
