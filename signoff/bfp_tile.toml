@@ -57,3 +57,12 @@ build = "python3 tests/faults/damage_def.py cut-pin build/bfp_tile/final/bfp_til
 needs = ["build/bfp_tile/final/bfp_tile.def"]
 command = "make check-scan-tile"
 says = "has no scan input"
+
+# cells and cell area of release 1.1, against 28,010 cells and 4,099.3 um2 in release 1.0
+[[goal]]
+figure = "placed_cells"
+max = 26000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 3850

@@ -1,3 +1,6 @@
+# the router's own commands and repair options
+source $::env(ROUTER_HOOKS_TCL)
+
 # clock trunk layers from the long-life set-up
 # The router keeps nets that reach no register or macro clock pin, the trunk, within these layers.
 set channel [open $::env(LONGLIFE_TCL) r]
@@ -39,5 +42,5 @@ foreach net [[ord::get_db_block] getNets] {
         }
     }
 }
-if {[llength $trunk_nets]} { set_net_routing -layers $trunk_bottom-$trunk_top $trunk_nets }
+if {[llength $trunk_nets]} { route_on_layers $trunk_bottom-$trunk_top $trunk_nets }
 puts "clock trunk on $trunk_bottom-$trunk_top, [llength $trunk_nets] trunk nets"

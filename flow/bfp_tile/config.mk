@@ -17,7 +17,9 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # the platform list sets DFFHQx4 free, which has no scan twin, and full and half adders stay out of
 # the hash trees
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* FAx1_ASAP7_75t_* HAxp5*
+# The platform's list also bars every scan flip-flop, so repair buffered the weak SDFHx1 where one size
+# up costs a fifth of a buffer's area; only the SDFL family stays barred.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* FAx1_ASAP7_75t_* HAxp5*
 
 # constraints
 export SDC_FILE = $(PROJECT_ROOT)/constraints/bfp_tile.sdc
@@ -25,7 +27,7 @@ export LONGLIFE_TCL = $(PROJECT_ROOT)/build/longlife/bfp_tile.tcl
 
 # floorplan
 export TILE_UTILIZATION = 52
-export TILE_GROWTH = 37
+export TILE_GROWTH = 28
 export TILE_ASPECT = 1.355
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(DESIGN_DIR)/pins.tcl
@@ -50,6 +52,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_chains.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Timing-driven placement weights nets but adds no buffers: those of its repair passes, made while the
+# cells were still spread, ended as chains of buffers side by side once the cells had closed up.
+export GPL_KEEP_OVERFLOW = 0
 
 # clock tree
 # The tree is built without timing repair, which follows in the hook once the port budgets count
@@ -60,7 +65,10 @@ export POST_CTS_TCL = $(DESIGN_DIR)/cts_finish.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SLEW_AIM = 25
 export CTS_ARGS = -max_skew 30 -max_slew $(CLOCK_SLEW_AIM)
-export HOLD_SLACK_MARGIN = 10
+# Over the endpoints that hold repair touched in release 1.0, sign-off's hold slack came out at most 4.2 ps
+# below the repairing stage's own (runs/buffers_01.rst), so the repair keeps 5 ps in hand.
+export HOLD_SLACK_MARGIN = 5
+export POWER_RECOVERY = 100
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl

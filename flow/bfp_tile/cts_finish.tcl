@@ -134,6 +134,9 @@ dict for {name driver} $trunk_drivers {
 }
 detailed_placement
 
+# scan chains by clock leaf
+source $::env(PROJECT_ROOT)/flow/scan_reorder.tcl
+
 # constraints again, with port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TILE_CONSTRAINTS)
@@ -142,4 +145,12 @@ estimate_parasitics -placement
 # timing repair on the tree
 repair_timing_helper
 detailed_placement
+
+# area and power recovery
+# The slack that repair leaves beyond its margin goes back into smaller and slower cells; global routing
+# repairs again whatever that costs.
+if {$::env(POWER_RECOVERY) > 0} {
+    repair_timing -recover_power $::env(POWER_RECOVERY)
+    detailed_placement
+}
 check_placement -verbose

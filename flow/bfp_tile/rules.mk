@@ -20,7 +20,7 @@ tile_script = $(call layout_script,bfp_tile,$(TILE_WORK),$(1)) $(3) > $(TILE_WOR
 
 # clock tree
 $(TILE_WORK)/cts.sha: FORCE
-	@$(call stamp,$@,$(TILE_FLOW_FILES) flow/bfp_tile/clock_trunk.tcl flow/bfp_tile/global_route.tcl flow/bfp_tile/cts_prepare.tcl flow/bfp_tile/cts_finish.tcl flow/bfp_tile/report_stage.tcl flow/report_common.tcl)
+	@$(call stamp,$@,$(TILE_FLOW_FILES) flow/bfp_tile/clock_trunk.tcl flow/bfp_tile/global_route.tcl flow/bfp_tile/cts_prepare.tcl flow/bfp_tile/cts_finish.tcl flow/scan_reorder.tcl flow/scan_common.tcl tools/router_hooks.tcl flow/bfp_tile/report_stage.tcl flow/report_common.tcl)
 $(TILE_RESULTS)/4_cts.odb: $(TILE_RESULTS)/3_place.odb $(TILE_WORK)/cts.sha
 	rm -f $(TILE_RESULTS)/4_* $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
 	$(call tile_step,do-cts,cts)
