@@ -14,3 +14,10 @@ if {[info commands flow_repair_timing_helper] eq ""} {
         flow_repair_timing_helper {*}$args -hold_missed_only
     }
 }
+
+# setup repair by sizing, logic rebuilding and threshold swaps alone
+# On the top after the tree, sizing brings setup to within some 30 ps of met, and the buffering move then
+# re-buffered some 15,000 nets, most of them on paths that met, for 20 ps. Global routing's repair follows.
+proc repair_timing_unbuffered {args} {
+    repair_timing_helper {*}$args -skip_buffering
+}
