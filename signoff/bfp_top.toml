@@ -99,3 +99,12 @@ patch = "tests/faults/feed_point_moved.patch"
 needs = ["build/bfp_tile/final/bfp_tile.def", "build/bfp_top/final/bfp_top.def"]
 command = "make check-sources"
 says = "does not match the routed top"
+
+# the top's own cells and cell area in release 1.1, against 69,568 cells and 9,480.6 um2 in release 1.0
+[[goal]]
+figure = "placed_cells"
+max = 55000
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8500

@@ -66,8 +66,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_SLEW_AIM = 25
 export CTS_ARGS = -max_skew 30 -max_slew $(CLOCK_SLEW_AIM)
 # Over the endpoints that hold repair touched in release 1.0, sign-off's hold slack came out at most 4.2 ps
-# below the repairing stage's own (runs/buffers_01.rst), so the repair keeps 5 ps in hand.
-export HOLD_SLACK_MARGIN = 5
+# below the repairing stage's own, and 5.9 ps below on the first tile with delay cells (runs/buffers_01.rst,
+# runs/tile_18_buffers.rst), so the repair keeps 8 ps in hand.
+export HOLD_SLACK_MARGIN = 8
 export POWER_RECOVERY = 100
 
 # global route

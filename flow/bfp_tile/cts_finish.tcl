@@ -143,7 +143,13 @@ read_sdc $::env(TILE_CONSTRAINTS)
 estimate_parasitics -placement
 
 # timing repair on the tree
+# The platform bars every cell of fractional drive, and with them the delay cells HB1xp67 to HB4xp67. Hold
+# repair after the tree may use these: one HB4xp67 gives the delay of three BUFx2 at the fast corner.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+if {![llength $delay_cells]} { error "cts_finish.tcl: no delay cells HB*xp67 in the libraries" }
+unset_dont_use $delay_cells
 repair_timing_helper
+set_dont_use $delay_cells
 detailed_placement
 
 # area and power recovery

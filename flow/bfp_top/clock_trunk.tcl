@@ -1,3 +1,6 @@
+# the router's own commands and repair options
+source $::env(ROUTER_HOOKS_TCL)
+
 # clock trunk layers from the long-life set-up
 # Every clock net that feeds another tree cell, the hand-built trunks and the upper levels of the
 # register trees alike, is held to these layers by name as well, which the detailed router keeps to.

@@ -8,7 +8,9 @@ export NUM_CORES ?= 4
 export ASAP7_USE_VT = RVT LVT
 export CORNER = WC
 export CORNERS = slow fast
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# The platform's list bars every scan flip-flop; freed, the weak SDFHx1 is sized up where repair would
+# otherwise buffer it. The SDFL family stays barred.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 # tile views
 # A placement-stage abstract can stand in for the routed tile's views: pass its folder as TILE_VIEWS.
@@ -52,6 +54,11 @@ export PLACE_DENSITY = 0.45
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Timing-driven placement adds no buffers: those of its repair passes, made while the cells were still
+# spread, ended as chains of buffers side by side. The repeaters of the long wires come from the repair
+# after placement, which first spreads the cells around them (resize_spread.tcl).
+export GPL_KEEP_OVERFLOW = 0
+export PRE_RESIZE_TCL = $(DESIGN_DIR)/resize_spread.tcl
 
 # clock tree
 # Both trunks are built by hand and the tree builder grows the register trees below their taps.
@@ -66,7 +73,15 @@ export CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
 export CLOCK_DELAY_LIMIT = 40
 export CLOCK_SLEW_AIM = 25
 export CTS_ARGS = -max_skew 40 -max_slew $(CLOCK_SLEW_AIM)
-export HOLD_SLACK_MARGIN = 10
+# Over the endpoints that hold repair touched in release 1.0, sign-off's hold slack came out at most 4.2 ps
+# below the repairing stage's own, and 5.9 ps below on the first tile with delay cells (runs/buffers_01.rst,
+# runs/tile_18_buffers.rst), so the repair keeps 8 ps in hand.
+export HOLD_SLACK_MARGIN = 8
+export POWER_RECOVERY = 100
+# port registers: the registers within this many cells of an input port, and their clock gates, hang on
+# taps of their own that are clocked this many ps ahead of the others (cts_prepare.tcl, cts_finish.tcl)
+export PORT_REGISTER_LEVELS = 3
+export PORT_CLOCK_LEAD = 40
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl

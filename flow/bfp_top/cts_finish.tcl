@@ -109,7 +109,7 @@ proc delay_before {input count} {
 # groups to align, by clock: every tap below the trunk, and the clock gates behind each gate tap
 set groups {}
 foreach inst [$block getInsts] {
-    if {![regexp {^(core_clk|fabric_clk)_(tiles|registers|gates)} [$inst getName] -> clock]} continue
+    if {![regexp {^(core_clk|fabric_clk)_(tiles|registers|gates|port_registers|port_gates)} [$inst getName] -> clock]} continue
     if {[$inst getName] in [lmap cell $::trunk_cells { $cell getName }] && ![regexp {repeater} [$inst getName]]} {
         dict lappend groups $clock [$inst getName]
     }
@@ -117,14 +117,18 @@ foreach inst [$block getInsts] {
 
 # Each group is delayed to the latest middle of the windows of its clock. The delay of one cell of
 # a chain is measured on the first group that needs one.
+# Port budgets count from the mean arrival, and an input's least delay there is 0, so a port register
+# clocked at the mean needs its whole hold time and uncertainty as buffers on every bit. The port taps
+# are aligned PORT_CLOCK_LEAD ps ahead of the other taps of their clock, which leaves them ahead of the mean.
 set delay_step ""
+proc lead {name} { expr {[string match *_port_* $name] ? $::env(PORT_CLOCK_LEAD) : 0.0} }
 proc align {clock names sinks_of pin_of} {
     upvar 1 delay_step delay_step
     set windows {}
     foreach name $names { dict set windows $name [window [{*}$sinks_of $name]] }
-    set target [tcl::mathfunc::max {*}[lmap name $names { middle [dict get $windows $name] }]]
+    set target [tcl::mathfunc::max {*}[lmap name $names { expr {[middle [dict get $windows $name]] + [lead $name]} }]]
     foreach name $names {
-        set need [expr {$target - [middle [dict get $windows $name]]}]
+        set need [expr {$target - [lead $name] - [middle [dict get $windows $name]]}]
         set input [{*}$pin_of $name]
         set pin [sta::find_pin [join $input /]]
         if {$delay_step eq ""} {
@@ -190,12 +194,29 @@ dict for {clock names} $groups {
 }
 detailed_placement
 
+# scan chains by clock leaf
+source $::env(PROJECT_ROOT)/flow/scan_reorder.tcl
+
 # constraints again, with port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_CONSTRAINTS)
 estimate_parasitics -placement
 
 # timing repair on the tree
-repair_timing_helper
+# The platform bars every cell of fractional drive, and with them the delay cells HB1xp67 to HB4xp67. Hold
+# repair after the tree may use these: one HB4xp67 gives the delay of three BUFx2 at the fast corner.
+set delay_cells [get_lib_cells */HB*xp67_ASAP7*]
+if {![llength $delay_cells]} { error "cts_finish.tcl: no delay cells HB*xp67 in the libraries" }
+unset_dont_use $delay_cells
+repair_timing_unbuffered
+set_dont_use $delay_cells
 detailed_placement
+
+# area and power recovery
+# The slack that repair leaves beyond its margin goes back into smaller and slower cells; global routing
+# repairs again whatever that costs.
+if {$::env(POWER_RECOVERY) > 0} {
+    repair_timing -recover_power $::env(POWER_RECOVERY)
+    detailed_placement
+}
 check_placement -verbose

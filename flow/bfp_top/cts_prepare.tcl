@@ -94,12 +94,59 @@ proc trunk_root {clock} {
 # once the trees stand: registers, clock gates and tiles
 proc is_gate {inst} { string match ICG* [[$inst getMaster] getName] }
 
+# port registers: those within a few cells of an input port, and the clock gates whose registers are
+# mostly such; they get taps of their own, which the tree clocks ahead of the rest (see cts_finish.tcl)
+set ::port_registers {}
+set front {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    if {[$bterm getName] in {scan_en core_rst_n fabric_rst_n core_clk fabric_clk}} continue
+    lappend front [$bterm getNet]
+}
+for {set level 0} {$level < $::env(PORT_REGISTER_LEVELS) && [llength $front]} {incr level} {
+    set next {}
+    for {set at 0} {$at < [llength $front]} {incr at} {
+        set net [lindex $front $at]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set cell [[$inst getMaster] getName]
+            if {[regexp {^(DFF|SDF)} $cell]} {
+                dict set ::port_registers [$inst getName] 1
+            } elseif {![[$inst getMaster] isBlock] && ![string match ICG* $cell]} {
+                # repeaters and port buffers count as no level
+                set same [regexp {^(BUF|INV|HB)} $cell]
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        if {$same} { lappend front [$output getNet] } else { lappend next [$output getNet] }
+                    }
+                }
+            }
+        }
+    }
+    set front $next
+}
+proc port_gate {inst} {
+    set gated 0
+    set ports 0
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        incr gated
+        if {[dict exists $::port_registers [[$iterm getInst] getName]]} { incr ports }
+    }
+    expr {$gated > 0 && $ports >= 0.75 * $gated}
+}
+proc sink_kind {inst} {
+    if {[is_gate $inst]} { return [expr {[port_gate $inst] ? "port_gates" : "gates"}] }
+    expr {[dict exists $::port_registers [$inst getName]] ? "port_registers" : "registers"}
+}
+
 # Sinks go to the nearest tap of their kind along the spine. Only taps that get sinks are built,
 # each from its parent, a list of {kind name x parent}.
 proc build_taps {sinks plan} {
     set by_tap {}
     foreach iterm $sinks {
-        set kind [expr {[is_gate [$iterm getInst]] ? "gates" : "registers"}]
+        set kind [sink_kind [$iterm getInst]]
         lassign [[$iterm getInst] getLocation] x
         set best ""
         foreach entry $plan {
@@ -139,7 +186,7 @@ foreach side {west east} columns_of_side {{0 1} {2 3}} {
         set x [lindex $column_x $column]
         set tap [trunk_run $branch core_clk_column$column $x $spine_middle]
         dict set tile_taps $column [lindex [trunk_run $tap core_clk_tiles$column $x $spine_middle] 0]
-        foreach kind {registers gates} { lappend plan [list $kind core_clk_$kind$column $x $tap] }
+        foreach kind {registers gates port_registers port_gates} { lappend plan [list $kind core_clk_$kind$column $x $tap] }
     }
 }
 set register_sinks {}
@@ -166,15 +213,18 @@ foreach side {west middle east} {
         set box [lindex [$region getBoundaries] 0]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
     }
-    foreach kind {registers gates} { lappend plan [list $kind fabric_clk_${kind}_$side $x $root] }
+    foreach kind {registers gates port_registers port_gates} { lappend plan [list $kind fabric_clk_${kind}_$side $x $root] }
 }
 build_taps $sinks $plan
 
 # trunk kept as built
 foreach inst $::trunk_cells { set_dont_touch [get_cells [$inst getName]] }
 foreach net $::trunk_wires { set_dont_touch [sta::find_net [$net getName]] }
-set_net_routing -layers [join $::trunk_layers -] [lmap net $::trunk_wires { sta::find_net [$net getName] }]
+route_on_layers [join $::trunk_layers -] [lmap net $::trunk_wires { sta::find_net [$net getName] }]
 detailed_placement
+set port_units {}
+foreach name [dict keys $::port_registers] { dict incr port_units [lindex [split $name .] 0] }
+puts "cts_prepare: port registers [dict size $::port_registers], by unit $port_units"
 puts "cts_prepare: [llength $::trunk_cells] trunk cells, [llength $::trunk_wires] trunk nets, [llength $::register_taps] register taps"
 
 # tree builder on the register taps and behind the clock gates they feed

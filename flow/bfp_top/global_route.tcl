@@ -1,5 +1,11 @@
 source $::env(DESIGN_DIR)/clock_trunk.tcl
 set nets [trunk_nets]
 if {![llength $nets]} { error "global_route.tcl: no clock trunk net found" }
-set_net_routing -layers [join $::trunk_layers -] [lmap net $nets { sta::find_net [$net getName] }]
+route_on_layers [join $::trunk_layers -] [lmap net $nets { sta::find_net [$net getName] }]
 puts "clock trunk on [join $::trunk_layers -], [llength $nets] trunk nets"
+
+# track reserve of the spine layers
+# The spine's buses run straight along M4 and M6, where the detailed router fills more than the quarter of
+# tracks that the platform holds back on every layer.
+set_global_routing_layer_adjustment M4 0.15
+set_global_routing_layer_adjustment M6 0.15

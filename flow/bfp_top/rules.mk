@@ -12,13 +12,13 @@ top_tile_views = $(TOP_TILE_VIEWS)/bfp_tile.lef $(wildcard $(TOP_TILE_VIEWS)/bfp
 
 TOP_REPORTS := $(subst /results/,/reports/,$(TOP_RESULTS))
 TOP_LONGLIFE := $(BUILD)/longlife/bfp_top.tcl
-TOP_FLOW_FILES := flow/bfp_top/*.tcl flow/bfp_top/config.mk $(filter-out flow/views.tcl,$(wildcard flow/*.tcl)) \
+TOP_FLOW_FILES := flow/bfp_top/*.tcl flow/bfp_top/config.mk $(filter-out flow/views.tcl,$(wildcard flow/*.tcl)) tools/router_hooks.tcl \
 	constraints/bfp_top.sdc $(TOP_LONGLIFE)
 # placement is redone only for the scripts of the stages up to it
 TOP_BACK_FILES := flow/bfp_top/clock_trunk.tcl flow/bfp_top/cts_prepare.tcl flow/bfp_top/cts_finish.tcl \
 	flow/bfp_top/tile_insertion.tcl flow/bfp_top/global_route.tcl flow/bfp_top/report_stage.tcl
 TOP_PLACE_FILES = $(filter-out $(TOP_BACK_FILES),$(wildcard flow/bfp_top/*.tcl)) flow/bfp_top/config.mk \
-	$(filter-out flow/views.tcl,$(wildcard flow/*.tcl)) \
+	$(filter-out flow/views.tcl flow/scan_reorder.tcl,$(wildcard flow/*.tcl)) \
 	constraints/bfp_top.sdc $(TOP_LONGLIFE)
 
 # west pins: highest use of M4 and M6 over the west 30 um, in percent
