@@ -79,9 +79,10 @@ export CTS_ARGS = -max_skew 40 -max_slew $(CLOCK_SLEW_AIM)
 export HOLD_SLACK_MARGIN = 8
 export POWER_RECOVERY = 100
 # port registers: the registers within this many cells of an input port, and their clock gates, hang on
-# taps of their own that are clocked this many ps ahead of the others (cts_prepare.tcl, cts_finish.tcl)
+# taps of their own, which are clocked ahead of the others by the lead given for their clock, in ps
+# (cts_prepare.tcl, cts_finish.tcl)
 export PORT_REGISTER_LEVELS = 3
-export PORT_CLOCK_LEAD = 40
+export PORT_CLOCK_LEAD = fabric_clk 40
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl

@@ -118,10 +118,16 @@ foreach inst [$block getInsts] {
 # Each group is delayed to the latest middle of the windows of its clock. The delay of one cell of
 # a chain is measured on the first group that needs one.
 # Port budgets count from the mean arrival, and an input's least delay there is 0, so a port register
-# clocked at the mean needs its whole hold time and uncertainty as buffers on every bit. The port taps
-# are aligned PORT_CLOCK_LEAD ps ahead of the other taps of their clock, which leaves them ahead of the mean.
+# clocked at the mean needs its whole hold time and uncertainty as buffers on every bit. The port taps of a
+# clock named in PORT_CLOCK_LEAD are aligned that many ps ahead of its other taps, which leaves them ahead of
+# the mean. Sign-off holds every port register within 50 ps of the mean, and one delay cell is nearly 40 ps,
+# so only a clock whose port registers are half its registers takes a lead: the feedthrough's fabric_clk.
 set delay_step ""
-proc lead {name} { expr {[string match *_port_* $name] ? $::env(PORT_CLOCK_LEAD) : 0.0} }
+proc lead {name} {
+    if {![string match *_port_* $name] || ![regexp {^(core_clk|fabric_clk)_} $name -> clock]} { return 0.0 }
+    if {![dict exists $::env(PORT_CLOCK_LEAD) $clock]} { return 0.0 }
+    dict get $::env(PORT_CLOCK_LEAD) $clock
+}
 proc align {clock names sinks_of pin_of} {
     upvar 1 delay_step delay_step
     set windows {}

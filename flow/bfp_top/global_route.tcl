@@ -4,8 +4,11 @@ if {![llength $nets]} { error "global_route.tcl: no clock trunk net found" }
 route_on_layers [join $::trunk_layers -] [lmap net $nets { sta::find_net [$net getName] }]
 puts "clock trunk on [join $::trunk_layers -], [llength $nets] trunk nets"
 
-# track reserve of the spine layers
+# track reserve of the spine layers and of M2
 # The spine's buses run straight along M4 and M6, where the detailed router fills more than the quarter of
-# tracks that the platform holds back on every layer.
+# tracks that the platform holds back on every layer. On M2 the last overflow of the global route, one track
+# on a few edges among the dispatcher's cells, lay where the router's own estimate stood at 97% of what
+# detailed routing can fill.
+set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M6 0.15
