@@ -133,6 +133,14 @@ set_propagated_clock [all_clocks]
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     note "shift: scan_en left free, so that the registers behind clock gates are clocked"
+    # scan_en has an input delay on each clock, for that clock's registers. The two clocks are asynchronous,
+    # so a path from one clock's reference through scan_en to the other's registers is false, as in the
+    # flow's constraints.
+    if {[llength [get_clocks -quiet fabric_clk]] && [llength [get_clocks -quiet core_clk]]} {
+        set_false_path -from [get_clocks fabric_clk] -through [get_ports scan_en] -to [get_clocks core_clk]
+        set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks fabric_clk]
+        note "shift: scan_en paths from one clock's reference to the other clock's registers are false"
+    }
 }
 
 # The tiles' derates on their typical-only macros are not in the top's constraints. They are taken
