@@ -44,7 +44,7 @@ def main():
     holds = {}
     for path in args.layout_log:
         found = re.findall(r"^cells: (\S+) (\S+), (\d+) cells, (\d+) registers, (\d+) macros, (\d+) hardened blocks, "
-                           r"(\d+) hold buffers$", Path(path).read_text(), re.M)
+                           r"(\d+) hold buffers", Path(path).read_text(), re.M)
         if not found:
             fail(f"no cell count in {path}")
         level, stage, cells, _, macro_count, block_count, hold = found[-1]
