@@ -9,8 +9,8 @@ rest on their typical-only views and are estimates (section Timing views).
 Outline
 -------
 
-The die is a rectangle of 557.66 x 455.22 um (253,857 um2), with eight tiles of 125.66 x 169.56 um in two rows of four,
-11.72 um channels between the tiles of a row and a 96.12 um spine between the rows. The specification derives these
+The die is a rectangle of 552.20 x 450.90 um (248,987 um2), with eight tiles of 124.09 x 167.40 um in two rows of four,
+11.99 um channels between the tiles of a row and a 96.12 um spine between the rows. The specification derives these
 sizes (section Floorplan) and the floorplan steps of both levels build them. Signals use M1 to M7; M8 and M9 carry the
 supply mesh only. The abstract (``bfp_top.lef``) blocks every layer that the block uses over its whole area.
 
@@ -20,7 +20,7 @@ Pins
 Every signal pin stands on the die's edge. The table gives each port family, its edge, its layer, the number of pins
 on each layer and where along the edge they lie (y from the south edge for the east and west edges, x from the west
 edge for the north and south edges), as the abstract has them; the routed DEF agrees pin for pin (run record
-views_01).
+views_02).
 
 .. list-table::
    :header-rows: 1
@@ -32,37 +32,37 @@ views_01).
    * - ``s_row0_tdata``, ``s_row0_tkeep``, ``s_row0_tuser``, ``s_row0_tlast``, ``s_row0_tvalid``, ``s_row0_tready``
      - west
      - M4 (330), M6 (250)
-     - 243.6 to 278.8
+     - 241.4 to 276.7
    * - ``ft_in_data``
      - west
-     - M4 (300), M6 (220)
-     - 211.7 to 243.3
+     - M4 (294), M6 (226)
+     - 209.6 to 241.2
    * - ``s_row1_tdata``, ``s_row1_tkeep``, ``s_row1_tuser``, ``s_row1_tlast``, ``s_row1_tvalid``, ``s_row1_tready``
      - west
      - M4 (333), M6 (247)
-     - 176.4 to 211.6
+     - 174.2 to 209.5
    * - ``core_rst_n``, ``fabric_rst_n``
      - west
-     - M6, M4
-     - 243.5, 243.4
+     - M4
+     - 241.3
    * - ``m_line_tdata``, ``m_line_tkeep``, ``m_line_tuser``, ``m_line_tlast``, ``m_line_tvalid``, ``m_line_tready``
      - east
-     - M4 (322), M6 (262)
-     - 224.6 to 278.8
+     - M4 (312), M6 (272)
+     - 222.5 to 276.7
    * - ``ft_out_data``
      - east
-     - M4 (295), M6 (225)
-     - 176.4 to 224.6
+     - M4 (297), M6 (223)
+     - 174.2 to 222.4
    * - ``core_clk``, ``fabric_clk``
      - north
      - M7
-     - 278.5, 279.0 (the middle channel)
+     - 275.9, 276.4 (the middle channel)
    * - ``scan_en``, ``scan_in``, ``scan_out``
      - south
-     - M5 (48), M7 (29)
-     - 133.7 to 423.9
+     - M5 (44), M7 (33)
+     - 132.3 to 419.9
 
-The west and east pins stand on 102.4 um centred on the spine (176.4 to 278.8 um), on 45% of the M4 and M6 tracks
+The west and east pins stand on 102.5 um centred on the spine (174.2 to 276.7 um), on 45% of the M4 and M6 tracks
 there.
 
 Power and bumps
@@ -95,20 +95,22 @@ views give it (the least and the most clock tree path at the pin, at the smalles
      - Typical
      - Fast
    * - ``core_clk``, top registers
-     - 573 to 653 ps
-     - 415 to 482 ps
-     - 323 to 385 ps
+     - 557 to 651 ps
+     - 400 to 482 ps
+     - 311 to 385 ps
    * - ``fabric_clk``
-     - 394 to 437 ps
-     - 281 to 324 ps
-     - 217 to 260 ps
+     - 375 to 455 ps
+     - 268 to 340 ps
+     - 207 to 274 ps
    * - ``core_clk`` at a tile's pin to the tile's registers
-     - 248 to 298 ps
-     - 177 to 219 ps
-     - 136 to 175 ps
+     - 272 to 319 ps
+     - 191 to 236 ps
+     - 145 to 188 ps
 
-The port budgets count from the mean arrival at the port registers, so a chip clock that reaches the block's clock pin
-at time 0 has the budgets' reference about 613 ps (``core_clk``) and 416 ps (``fabric_clk``) later at SS. The skew
+The port budgets count from the mean arrival at the block's registers, so a chip clock that reaches the block's clock
+pin at time 0 has the budgets' reference about 604 ps (``core_clk``) and 415 ps (``fabric_clk``) later at SS. The
+feedthrough's first stage is clocked ahead of its second on purpose, so that the ``ft_in_data`` paths keep their hold
+time with few delay cells; every port register stays within 50 ps of the mean. The skew
 through both levels is at most 100 ps for each clock; the README gives the figures.
 
 Resets
@@ -173,7 +175,7 @@ is at SS with the long-life set-up in force (late cell derate 1.092 on data cell
 Every path that passes through an SRAM (``fakeram_256x64``, ``fakeregfile_64x64``) rests on the macros' typical-only
 Liberty with a derate of 0.90 and 1.10 (1.144 aged), so those figures, and power and IR drop, are estimates. The views'
 arcs count from the block's clock pins with the block's tree inside them: read them with a propagated clock at the pin;
-with an ideal clock the reader takes the tree's delay off once more. Run record views_01 gives a trial of the top's
+with an ideal clock the reader takes the tree's delay off once more. Run record views_02 gives a trial of the top's
 views in an empty design: every pin matched, and the functional ports met their budgets at all three corners.
 
 Constraints of each mode (``func``, ``shift``) are written out whole for the slow and the fast corner

@@ -63,7 +63,9 @@ Checks
        late derate must be in force at SS and absent at FF (design review case S2). Skew is the spread of the clock
        arrival over every flip-flop of both levels, for each clock. OpenSTA passes no edge through a clock gate whose
        enable is held at 1, so the shift sessions leave ``scan_en`` free rather than at 1, which also times the
-       functional paths at the shift period. A flip-flop that still gets no clock edge is listed as not checked.
+       functional paths at the shift period. The paths from one clock's reference through ``scan_en`` to the other
+       clock's registers are then false, as in the flow's constraints, since the clocks are asynchronous and sign-off
+       holds ``scan_en`` constant in every mode. A flip-flop that still gets no clock edge is listed as not checked.
        The late derate in force on the clock cells of the launch clock paths is measured the same way.
 
        Three more sessions (``aged_tile``, ``aged_top``, ``aged_flat``) are setup analyses at SS in ``func`` with
