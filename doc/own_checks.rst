@@ -156,8 +156,9 @@ damage script (``damage_def.py``) are in ``tests/faults/``.
      - The 3,000th scan input of the top's DEF cut from its net.
    * - ``tile_buffers_slvt`` (top)
      - ``check-slvt``
-     - Every RVT buffer and inverter of the tile's DEF renamed to its SLVT twin: 49.89% in the tile, 38.05% in the
-       block.
+     - Every RVT buffer and inverter of the tile's DEF renamed to its SLVT twin: 31.61% in the tile, 24.60% in the
+       block (49.89% and 38.05% on the layouts of release 1.0, which had twice the buffers). The check fails on the
+       tile's share.
    * - ``tile_moved_east`` (top)
      - ``check-channels``
      - ``u_tile1`` moved 5 um east in the top's DEF: a channel of 16.988 um.

@@ -69,3 +69,9 @@ drc_seeds_01,both,drc,,,,,0,,395a354,seeds 2 to 7 on the tile and 2 and 3 on the
 views_01,bfp_top,views,,,,,,,ddfb4b8,top LEF and Liberty in an empty design: 2865 of 2865 pins; port setup +152.6 ps and hold +32.2 ps at worst
 release_tile_01,bfp_tile,release,41.6,0.0,9.1,0,0,4099.3,c79b8c8,signoff run --release in the fresh clone; SIGNOFF PASS (30 checks)
 release_top_01,bfp_top,release,72.8,0.0,10.7,0,0,9480.6,c79b8c8,signoff run --release in the fresh clone; SIGNOFF PASS (31 checks); survivors 16 and 92
+buffers_01,both,analysis,,,,,,,283fb9f,release 1.0 layouts by buffer class: tile 14491 and top 52023 buffers and inverters; hold buffers 3607 and 12287 by path class; feedthrough 17.6 repeaters a bit against 3 to 5
+tile_18,bfp_tile,sign-off,31.1,0.0,1.1,0,0,3824.5,6716c58,flow of release 1.1: 21764 cells and 483 hold buffers; outline at 28% growth; SIGNOFF PASS (29 checks)
+top_13,bfp_top,global route,,,,0,,,298c280,flow of release 1.1: port taps with a lead on fabric_clk only and M2 reserve 0.20 clear the last overflow
+top_13,bfp_top,sign-off,27.5,0.0,4.5,0,0,8156.0,298c280,flow of release 1.1: 49555 own cells and 3583 hold buffers; 28 checks pass; levels read a stale tile report and one fault expected the message of release 1.0 (both mended)
+buffers_02,both,analysis,,,,,,,2116aee,release 1.1 layouts by buffer class: tile 8231 and top 31932 buffers and inverters; hold buffers 483 and 3583
+views_02,bfp_top,views,,,,,,,2116aee,top LEF and Liberty in an empty design: 2865 of 2865 pins; port setup +157.6 ps and hold +20.9 ps at worst

@@ -84,7 +84,7 @@ name = "tile_buffers_slvt"
 build = "python3 tests/faults/damage_def.py swap-vt build/bfp_tile/final/bfp_tile.def _R _SL"
 needs = ["build/bfp_tile/final/bfp_tile.def", "build/bfp_top/final/bfp_top.def"]
 command = "make check-slvt"
-says = "MISS block: SLVT share"
+says = "MISS bfp_tile: SLVT share"
 
 [[fault]]
 name = "tile_moved_east"
