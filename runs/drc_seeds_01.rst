@@ -3,7 +3,7 @@ DRC run 01: further seeds on the final databases of both levels
 
 The sign-off command's drc check judges a sample of the die's windows of about 10 um, which ``--seed`` draws anew.
 The whole sign-off runs of both levels use the default draw (tile 45 of 221 windows, top 516 of 2,576). On the final
-databases of window depth 9 (DEFs tile 3e73e0a6 and top 960363f5, with their GDS, the layouts of the release), the
+databases of window depth 9 (DEFs with MD5 sums tile 3e73e0a6 and top 960363f5, with their GDS, the layouts of the release), the
 check ran again with further seeds, each with its own ``--out``, as ``signoff run signoff/LEVEL.toml --only drc --seed
 N``, in a checkout of commit 395a354 with the final files copied in; the DEFs of the later commits are byte-identical.
 

@@ -12,7 +12,7 @@ other runs. It took 132 minutes and ended with status 0. In order it ran:
 #. the whole sign-off of both levels again with ``--release``: tile (run release_tile_01, SIGNOFF PASS, 30 checks) and
    top (run release_top_01, SIGNOFF PASS, 31 checks).
 
-The routed DEFs are byte-identical to those of the main build and of run records tile_17 and top_12 (tile 3e73e0a6,
+The routed DEFs are byte-identical to those of the main build and of run records tile_17 and top_12 (MD5 tile 3e73e0a6,
 top 960363f5), so the DRC runs of further seeds (run record drc_seeds_01) judged the release layouts. The release
 runs' verdict lines are in ``runs/excerpts/signoff_bfp_tile.txt`` and ``signoff_bfp_top.txt``, the clock-trunk reports
 in ``runs/excerpts/clock_trunk_bfp_*.txt``, and the pictures in ``runs/pictures/``.

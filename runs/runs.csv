@@ -75,3 +75,7 @@ top_13,bfp_top,global route,,,,0,,,298c280,flow of release 1.1: port taps with a
 top_13,bfp_top,sign-off,27.5,0.0,4.5,0,0,8156.0,298c280,flow of release 1.1: 49555 own cells and 3583 hold buffers; 28 checks pass; levels read a stale tile report and one fault expected the message of release 1.0 (both mended)
 buffers_02,both,analysis,,,,,,,2116aee,release 1.1 layouts by buffer class: tile 8231 and top 31932 buffers and inverters; hold buffers 483 and 3583
 views_02,bfp_top,views,,,,,,,2116aee,top LEF and Liberty in an empty design: 2865 of 2865 pins; port setup +157.6 ps and hold +20.9 ps at worst
+signoff_tile_07,bfp_tile,sign-off,31.1,0.0,1.1,0,0,3824.5,9a53595,make release from a fresh clone; DEF identical to tile_18; SIGNOFF PASS (30 checks)
+signoff_top_06,bfp_top,sign-off,27.5,0.0,4.5,0,0,8156.0,9a53595,make release from a fresh clone; DEF identical to top_13; SIGNOFF PASS (31 checks); survivors 16 and 92
+release_tile_02,bfp_tile,release,31.1,0.0,1.1,0,0,3824.5,9a53595,signoff run --release in the fresh clone; SIGNOFF PASS (30 checks)
+release_top_02,bfp_top,release,27.5,0.0,4.5,0,0,8156.0,9a53595,signoff run --release in the fresh clone; SIGNOFF PASS (31 checks)

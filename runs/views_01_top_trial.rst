@@ -1,7 +1,7 @@
 Views run 01: the top's hand-off views tried as chip integration would
 =====================================================================
 
-``make views`` on the layouts of run records tile_17 and top_12 (final DEFs tile 3e73e0a6, top 960363f5) wrote the
+``make views`` on the layouts of run records tile_17 and top_12 (final DEFs, MD5 tile 3e73e0a6, top 960363f5) wrote the
 hand-off set of both levels into ``build/handoff``: routed database (.odb) and DEF, GDS, LEF, Liberty at the slow,
 typical and fast corners (each corner in a session of its own, from constraints without input drivers), routed
 netlist, SPEF, the constraints of each mode written out whole at the slow and the fast corner, and the source

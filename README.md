@@ -9,82 +9,127 @@ tiles (`bfp_tile`, instances `u_tile0` to `u_tile7`) under one top (`bfp_top`).
 
 ![Routed top](runs/pictures/bfp_top.png)
 
-The routed top of the release run (run release_top_01, commit c79b8c8): eight tiles of 125.66 x 169.56 um in two rows
-of four around the central spine on a die of 557.66 x 455.22 um, the row streams entering on the west edge, the line
+The routed top of the release run (run release_top_02, commit 9a53595): eight tiles of 124.09 x 167.40 um in two rows
+of four around the central spine on a die of 552.20 x 450.90 um, the row streams entering on the west edge, the line
 output leaving on the east, the clocks entering at the north edge and the scan ports on the south. The routed tile of
 the same run is in `runs/pictures/bfp_tile.png`.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit c79b8c8. `make release` from a fresh clone of that commit, with an empty build folder and an
-empty home folder, rebuilt both levels from the RTL to GDS, ran the whole sign-off of each (SIGNOFF PASS: tile 30
-checks, run signoff_tile_06; top 31 checks, run signoff_top_05), the project's own checks, which all passed, and
-the hand-off views with their trial, and then the whole sign-off of both levels again with the release bars, under
-which no item may be open (SIGNOFF PASS: runs release_tile_01 and release_top_01). The routed DEFs are byte-identical to
-those of the main build (tile 3e73e0a6, top 960363f5). The table below comes from that run; its record is
-`runs/release_01.rst`, its verdict lines and the clock-trunk reports of both levels are in `runs/excerpts/`, and its
-figures in `runs/signoff.csv`. The commits after c79b8c8 add records and this README, refine the DRC window script
-and take the macros off the synthesized counts of the cell report; they change no input of the layouts or of
+Release 1.1 is commit 9a53595. It takes out the buffers that the layouts of release 1.0 carried beyond what their
+function needs, at their causes in the flow; the RTL, the testbench, the constraints, uncertainties, derates, port
+budgets and transition limits are those of release 1.0. `make release` from a fresh clone of that commit, with an
+empty build folder and an empty home folder, rebuilt both levels from the RTL to GDS, ran the whole sign-off of each
+(SIGNOFF PASS: runs signoff_tile_07 and signoff_top_06), the project's own checks, which all passed, and the hand-off
+views with their trial, and then the whole sign-off of both levels again with the release bars (SIGNOFF PASS: runs
+release_tile_02 and release_top_02). Its routed DEFs are byte-identical to those of the main build (MD5 889e8cd3 and
+84c5b2b1). The figures below come from that run; its record is `runs/release_02.rst`, its verdict lines and the
+clock-trunk reports of both levels are in `runs/excerpts/`, and its figures in `runs/signoff.csv`. The commits after
+9a53595 add the release record, this README, excerpts and pictures; they change no input of the layouts or of
 sign-off. `signoff/pending` holds no item.
 
-The window depth of the tile is 9: the one RTL change after the freeze at commit cc52d79, made because depth 9 lands
-nearest the planned 24,000 placed cells (specification, section Size choice; run record tile_16). Commit 0acd5fb, the
-other, guards the tile's assertions until a reset has been seen and leaves the netlist unchanged.
+What changed against release 1.0, each at its cause (run records buffers_01, tile_18, top_13 and buffers_02):
+
+- Timing-driven placement no longer keeps the buffers of its repair passes, which it put in while the cells were
+  still spread and which ended as chains of buffers side by side. The top's repeaters are planned once to make room
+  for them in an incremental placement, and planned again on the cells' new places.
+- The scan chains are ordered again by clock leaf once the tree stands; hops between leaves fell from 3,633 to 616
+  in the tile.
+- Hold repair keeps 8 ps in hand, from the measured difference between the repairing stage and sign-off (4.2 ps in
+  release 1.0, 5.9 ps on the first tile with delay cells), and repairs only the endpoints that miss it; the repair
+  no longer pads endpoints that met the margin. The delay cells HB1xp67 to HB4xp67 are free for it.
+- The scan flip-flops may be sized up rather than buffered; the feedthrough's first stage is clocked a delay cell
+  ahead of its second, so that its input ports keep their hold time with few delay cells.
+- Area and power are recovered from the slack beyond the margin after repair, and the top's setup repair after the
+  tree adds no buffers.
+- The tile's outline grows the synthesized cell area by 28% (37% before), so that it is filled to 52% again; the
+  top's die follows from it.
+
+| Figure (sign-off unless named) | Goal of 1.1 | Tile 1.0 | Tile 1.1 | Top 1.0 | Top 1.1 |
+|---|---|---|---|---|---|
+| Final cells (`placed_cells`), the top's own | tile <= 26,000, top <= 55,000 | 28,010 | 21,764 | 69,568 | 49,555 |
+| Hold buffers (`make cell-counts`) | tile <= 1,200, top <= 4,000 | 3,607 | 483 | 12,287 | 3,583 |
+| Slew and capacitance repeaters (`make buffer-classes`) | | 6,755 | 2,927 | 32,904 | 21,412 |
+| Setup repair buffers | | 902 | 1,029 | 766 | 116 |
+| Port buffers | | 205 | 407 | 2,534 | 2,861 |
+| Clock-tree cells | | 557 | 573 | 712 | 737 |
+| Synthesis's inverters and buffers left | | 2,465 | 2,812 | 2,820 | 3,223 |
+| Cell area (`cell_area_um2`) | tile <= 3,850, top <= 8,500 um2 | 4,099.3 um2 | 3,824.5 um2 | 9,480.6 um2 | 8,156.0 um2 |
+| Die (`die_area_um2`) | tile <= 21,310, top <= 253,860 um2 | 21,307 um2 | 20,773 um2 | 253,857 um2 | 248,989 um2 |
+| Power at the workload (`power_mw`) | | 63.84 mW | 63.96 mW | 546.0 mW | 544.7 mW |
+| The top's own power (top less eight tiles) | | | | 35.3 mW | 33.1 mW |
+| Worst setup at SS, aged | slack >= 0 | +41.6 ps | +31.1 ps | +72.8 ps | +27.5 ps |
+| Worst hold at FF | slack >= 0 | +9.1 ps | +1.1 ps | +10.7 ps | +4.5 ps |
+
+Block of eight tiles and the top: 293,648 final cells in release 1.0, 223,667 in release 1.1 (goal at most 263,000).
+The tile's power is that of its SRAM macros but for 5.7 mW, so the cells taken out change it little; the larger
+scan flip-flops that replace the buffers behind them add 0.3 mW of flip-flop power (run record tile_18).
+
+Release 1.0 stays buildable from its commit, c79b8c8: `git worktree add ../bfp-1.0 c79b8c8`, and in that folder
+`make views` rebuilds its layouts byte for byte (MD5 3e73e0a6 and 960363f5) with all its hand-off views. Its whole
+sign-off, `make release`, first needs today's limits files in that folder (`git checkout main --
+signoff/bfp_tile.limits.toml signoff/bfp_top.limits.toml`): the locked die-area goals were tightened to the outline of
+window depth 9 after that commit, the sign-off's lock check compares the project's copies with the lock, and the 1.0
+layouts meet the new goals (21,307 and 253,857 um2 against 21,310 and 253,860). Release 1.0's record is
+`runs/release_01.rst`.
 
 | Target | Limit | Tile | Top and block | Source |
 |---|---|---|---|---|
-| Setup at SS, aged (data cells) | slack >= 0 at 1.0 GHz | +41.6 ps | +72.8 ps | sign-off slack |
-| Hold at FF, unaged | slack >= 0 | +9.1 ps | +10.7 ps | sign-off slack |
-| Setup at SS, aging on every cell, clock cells too | slack >= 0 | +29.34 ps | top with tile view +63.52 ps, flat +30.36 ps | scripts/flat_timing.tcl, aged sessions |
-| Flat timing across both levels, SS / FF | slack >= 0 | | setup +38.67 / +276.85 ps, hold +28.80 / +9.42 ps | scripts/flat_timing.tcl |
+| Setup at SS, aged (data cells) | slack >= 0 at 1.0 GHz | +31.1 ps | +27.5 ps | sign-off slack |
+| Hold at FF, unaged | slack >= 0 | +1.1 ps | +4.5 ps | sign-off slack |
+| Setup at SS, aging on every cell, clock cells too | slack >= 0 | +15.80 ps | top with tile view +19.64 ps, flat +15.80 ps | scripts/flat_timing.tcl, aged sessions |
+| Flat timing across both levels, SS / FF | slack >= 0 | | setup +21.10 / +283.28 ps, hold +18.08 / +4.17 ps | scripts/flat_timing.tcl |
 | Aging derate in force at SS | 1.05 x 1.04 | 1.092 | 1.092 (data cells; launch clock cells in the aged sessions) | scripts/flat_timing.tcl |
 | Tile throughput | >= 0.9 tuples/cycle | 1.00 | | tile bench, workload |
 | Block throughput | >= 7.2 tuples/cycle | | 8.00 | top bench, workload |
-| Tile utilization | 52%, held within 51% to 53% | 51.93% | | scripts/utilization.tcl |
-| Die area | tile <= 22,260 um2, top <= 263,550 um2 | 21,307 um2 | 253,857 um2 | sign-off goals |
-| Skew per domain, through both levels | <= 100 ps | 27.1 ps | core 59.3, fabric 34.1 ps | sign-off clocks, scripts/flat_timing.tcl |
-| Clock trunks | tile M5-M6, top M6-M7 | 6,840 um on M5-M6, none below M5 | 8,038 um on M6-M7, none below M6 | scripts/clock_trunk_layers.tcl |
-| Channels between tiles | <= 12 um | | 11.72 um | scripts/channel_widths.py |
+| Tile utilization | 52%, held within 51% to 53% | 51.91% | | scripts/utilization.tcl |
+| Die area | tile <= 21,310 um2, top <= 253,860 um2 | 20,773 um2 | 248,989 um2 | sign-off goals |
+| Skew per domain, through both levels | <= 100 ps | 30.2 ps | core 72.6, fabric 73.8 ps | sign-off clocks, scripts/flat_timing.tcl |
+| Clock trunks | tile M5-M6, top M6-M7 | 6,596 um on M5-M6, none below M5 | 8,525 um on M6-M7, none below M6 | scripts/clock_trunk_layers.tcl |
+| Channels between tiles | <= 12 um | | 11.99 um | scripts/channel_widths.py |
 | SLVT share | <= 28% of cells | 0% | 0% | scripts/slvt_share.py |
-| Static IR drop at SS, VDD / VSS | tile 0.6%, top 1.4% | 0.393% / 0.487% (3.07 mV) | 0.69% / 0.75% (4.72 mV) | sign-off ir |
-| IR sum at the tile pins | <= 12.6 mV | | 7.79 mV (3.07 + 4.72) | scripts/ir_sum.py |
-| Power at the workload | | 63.84 mW | 546.0 mW | sign-off power |
+| Static IR drop at SS, VDD / VSS | tile 0.6%, top 1.4% | 0.484% / 0.522% (3.29 mV) | 0.594% / 0.596% (3.76 mV) | sign-off ir |
+| IR sum at the tile pins | <= 12.6 mV | | 7.05 mV (3.29 + 3.76) | scripts/ir_sum.py |
 | Gate-level simulation | every run, every start | 18 of 18 | 24 of 24 | sign-off gatesim |
-| DRC | no marker beyond a stock block's | pass (45 of 221 windows; 115 over 7 seeds) | pass (516 of 2,576; 935 over 3 seeds) | sign-off drc, runs/drc_seeds_01.rst |
-| Latency, tile input to line buffer | <= 9 cycles | 7 | | tile assertion |
-| Feedthrough | exactly 2 fabric cycles | | 2 | top bench, feedthrough |
+| DRC | no marker beyond a stock block's | pass (45 of 221 windows) | pass (516 of 2,576 windows) | sign-off drc |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
 | Coverage, lines and branches | >= 90% | 98.2%, 98.0% | 99.2%, 98.9% | sign-off coverage |
 | Scan shift through every chain | all chains | 4 of 4 | 38 of 38 | scripts/scan_shift.py |
 | Four-state reset, no unknown control output | none | pass | pass | scripts/xcheck_*_tb.sv |
 | Own checks caught on planted bad inputs | every fault | 2 of 2 | 5 of 5 | sign-off faults |
-| Cells, synthesized (sign-off count) | ceiling 48,000 / 28,000 | 16,207 | 20,105 | sign-off size |
-| Hand-off views tried in an empty design | every pin, port budgets met | | 2,865 of 2,865 pins; port setup +152.6 ps, hold +32.2 ps | scripts/try_views.tcl |
+| Cells, synthesized (sign-off count) | ceiling 48,000 / 28,000 | 16,207 | 20,537 | sign-off size |
+| Hand-off views tried in an empty design | every pin, port budgets met | | 2,865 of 2,865 pins; port setup +157.6 ps, hold +20.9 ps | scripts/try_views.tcl |
 
 Cells beside the estimates (`make cell-counts`, every standard cell but taps, fill and decap):
 
 | Level | Estimate | Synthesized | Placed | Final |
 |---|---|---|---|---|
-| Tile | 24,000 cells, 12 macros | 16,212 | 23,684 (-1.3%) | 28,010 (+16.7%) |
-| Top, own cells | 14,000 cells | 20,173 (+44.1%) | 56,903 | 69,568 |
-| Block, 8 tiles and the top | 206,000 cells, 96 macros | 149,869 | 246,375 (+19.6%) | 293,648 (+42.5%) |
+| Tile | 24,000 cells, 12 macros | 16,212 | 20,138 (-16.1%) | 21,764 (-9.3%) |
+| Top, own cells | 14,000 cells | 20,605 (+47.2%) | 41,185 | 49,555 |
+| Block, 8 tiles and the top | 206,000 cells, 96 macros | 150,301 | 202,289 (-1.8%) | 223,667 (+8.6%) |
 
-The top's own cells are over their estimate by 44% at synthesis and four times it once placed: its 7,706 registers
-hold the wide buses of the plan, and layout adds about 49,000 repeaters, hold and port buffers across the die. The
-specification (section Budgets and cells) breaks them down by unit and corrects the planned size; no function was
-added or removed to meet an estimate. The block has its 96 macros.
+The top's own cells are over their estimate by 47% at synthesis and 3.5 times it once laid out: its 7,706 registers
+hold the wide buses of the plan, and layout adds about 21,400 repeaters across the 552 um die, 3,600 hold buffers and
+2,900 port buffers. The specification (section Budgets and cells) breaks them down by unit and corrects the planned
+size; no function was added or removed to meet an estimate. The block has its 96 macros. The top synthesizes to 432
+more cells than in release 1.0, from the same RTL, because synthesis times it against the tile's slow view.
 
 ### Closed and open
 
-Closed in this release: the size choice at every accepted depth (8 to 12) and the change to depth 9; cell counts of
-every level and the block beside the estimates; setup with the aging factor on every cell, clock cells included, per
-level and flat; utilization held within 51% to 53%; DRC on further seeds at both levels; one set of derived outline
-figures in the specification, the integration notes and this README; hand-off views of both levels, the top's LEF,
-Liberty and database included, with the constraints of each mode written out; the integration notes; shared scan,
-report and bench code (the `duplicates` pairs of the two benches, the two report scripts and the chain stitching).
+Closed in this release: the buffer analysis of both levels by class and cause and of the top's buses against the
+fewest repeaters their wires allow (run records buffers_01 and buffers_02); every target of cells, hold buffers and
+cell area; the outline at 52% again, with the channels and the top's die derived from it in the specification, the
+integration notes and this README; the hand-off views of both levels written and tried again (run record views_02).
 
 Open, each with its figure and cause, none of them a sign-off item:
 
+- The tile keeps 1.1 ps of hold slack at FF in sign-off and 4.17 ps in flat timing, the least in hand of any figure:
+  hold repair keeps 8 ps at its own stage, and sign-off reads up to 6 ps less.
+- The long buses of the top carry more repeaters than their wires need: the feedthrough's 539 um segment has 13.6
+  a bit where 3 (M6) to 5 (M4) large buffers would do, because the design repair spaces mid-size buffers 40 to 50 um
+  apart; the cell and area goals are met without changing it (run record buffers_02).
+- The row streams' port registers still take 1.7 hold buffers an endpoint: a lead on ``core_clk`` put output-side port
+  registers beyond sign-off's 50 ps limit on port skew, so only the feedthrough's clock has one (run record top_13).
 - Two mutants survive the top's benches, within the bars (29 of 30 against 26, 19 of 20 against 14). Survivor 92
   holds bit 18 of a tile's probe count at 1 (`rtl/bfp_tile_ctrl.sv` line 121): the top reads only the survivor half
   of each tile's end marker (`rtl/bfp_output.sv` line 134) and counts the probes of its status beat from its own
@@ -98,10 +143,9 @@ Open, each with its figure and cause, none of them a sign-off item:
   typical-only views. Most of the tile's 64 mW is the macros' Liberty clock-pin energy, to which the sign-off
   configuration adds the specification's 1.2 mW and 1.0 mW per macro rather than putting them in its place, so the IR
   figures are pessimistic against the specification's macro powers.
-- DRC judged 52.0% of the tile's windows and 36.3% of the top's over all seeds; the rest of each die is unchecked by
-  the deck. LVS traces metal and vias to the cells' pins only: the kit has no LVS deck.
-- The top's cells exceed the top's estimate (20,173 synthesized against 14,000, 56,903 placed); the block places
-  246,375 cells against about 206,000.
+- DRC judges a sample of windows, 45 of the tile's 221 and 516 of the top's 2,576 in the release run; the rest of each
+  die is unchecked by the deck. LVS traces metal and vias to the cells' pins only: the kit has no LVS deck.
+- The top's cells exceed the top's estimate (20,605 synthesized against 14,000, 41,185 placed).
 - Flat timing, the IR sum, the clock-trunk report and utilization are not among the sign-off faults (too slow, or
   their input is emptied by a whole run, or they run inside the flow's report stage); their bad inputs were run by
   hand (`doc/own_checks.rst`).
@@ -123,11 +167,12 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the tile's flow through
 placement, the placed-tile check, equivalence of the placed netlist with the RTL, and the early sign-off runs of both
-levels (13 minutes on this machine, beside a sign-off run).
+levels (8 minutes on this machine, beside a sign-off run).
 `make signoff` rebuilds every level from the RTL to GDS and runs the whole sign-off of both levels and the own checks
-(about 90 minutes on this machine), and `make release` then writes the hand-off views and runs both levels again with
-the release bars. Other targets: `synth`, `tile-place`, `tile`, `tile-views`, `tile-reports`, `top-synth`,
+(about an hour on this machine), and `make release` then writes the hand-off views and runs both levels again with
+the release bars (87 minutes in all for release 1.1). Other targets: `synth`, `tile-place`, `tile`, `tile-views`, `tile-reports`, `top-synth`,
 `top-place`, `top`, `top-views`, `top-reports`, `tile-size` (placed cells for the size choice), `cell-counts`,
+`buffer-classes` (buffers and inverters of both final layouts by class, hold buffers by path, the top's buses),
 `own-checks` (the project's own checks of what the sign-off command does not measure) and `views` (the hand-off
 views).
 
