@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # tools/prove.sh LEVEL DATABASE STAGES FOLDER
-# Proves the netlist of a placed or routed database equal to the RTL of designs/LEVEL.json.
+# Proves the netlist of a placed or routed database equal to the RTL of designs/LEVEL.json, or of the
+# design file in PROVE_DESIGN. Hardened blocks (PROVE_BLACKBOXES) come as Liberty views in PROVE_BLOCK_LIBS.
 # Scan is compared in functional mode: scan_en held at 0 and the scan outputs taken off both sides.
 set -euo pipefail
 level=$1
@@ -8,6 +9,7 @@ database=$2
 stages=$3
 folder=$(realpath -m "$4")
 root=$(pwd)
+design=${PROVE_DESIGN:-designs/$level.json}
 kit=$FLOW_HOME/platforms/asap7
 rm -rf "$folder"
 mkdir -p "$folder/work/net" "$folder/work/ref"
@@ -19,9 +21,9 @@ for flavour in R L SL; do
         libraries+=("$(ls "$kit"/lib/NLDM/asap7sc7p5t_${group}_${flavour}VT_SS_nldm_2*.lib* | head -1)")
     done
 done
-macros=$(python3 -c "import json; print(' '.join(json.load(open('designs/$level.json'))['macros']))")
+macros=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['macros']))")
 for macro in $macros; do
-    libraries+=("$kit/lib/NLDM/$macro.lib")
+    if [ -f "$kit/lib/NLDM/$macro.lib" ]; then libraries+=("$kit/lib/NLDM/$macro.lib"); fi
 done
 hardened=${PROVE_BLOCK_LIBS:-}
 for view in $hardened; do
@@ -30,7 +32,7 @@ done
 
 # netlist of the database, physical-only cells left out
 cat > "$folder/export.tcl" <<TCL
-read_db $root/$database
+read_db $(realpath -m "$database")
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL} $folder/work/net/full.v
 TCL
 laypnr -exit "$folder/export.tcl" > "$folder/export.log" 2>&1
@@ -47,8 +49,11 @@ open(sys.argv[2], "w").write(text)
 PY
 
 # reference from the RTL
-files=$(python3 -c "import json; print(' '.join(json.load(open('designs/$level.json'))['files']))")
-blackboxes=$(python3 -c "import json; d=json.load(open('designs/$level.json')); print(' '.join('--blackbox ' + b for b in d.get('blocks', [])))")
+files=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
+blackboxes=$(python3 -c "import json; d=json.load(open('$design')); print(' '.join('--blackbox ' + b for b in d.get('blocks', [])))")
+for block in ${PROVE_BLACKBOXES:-}; do
+    blackboxes="$blackboxes --blackbox $block"
+done
 gatesyn ref --top "$level" $(printf -- "--lib %s " "${libraries[@]}") $blackboxes --remove-port scan_out \
     -o "$folder/work/ref/ref.v" --findings "$folder/work/ref/findings.txt" $files > "$folder/ref.log" 2>&1
 cp -r "$stages" "$folder/work/st"
