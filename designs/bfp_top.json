@@ -24,6 +24,9 @@
     "rtl/bfp_merge_node.sv",
     "rtl/bfp_merge_chain.sv",
     "rtl/bfp_status.sv",
+    "rtl/bfp_revision_pkg.sv",
+    "rtl/bfp_tie_pair.sv",
+    "rtl/bfp_revision.sv",
     "rtl/bfp_output.sv",
     "rtl/bfp_feedthrough.sv",
     "rtl/bfp_top.sv"

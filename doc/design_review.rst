@@ -158,3 +158,61 @@ shorter pipeline already meets the latency limit.
      - Fixed. The credit counters start at 0, each tile sends ``QUEUE_DEPTH`` credits after its clear, and ``tready``
        waits for all of them.
      - top bench ``core_reset``
+
+The ECO-ready base of release 1.2 (the spare cells, the revision field and the metal-only ECO stage) was reviewed in
+turn. Its findings R14 to R18 are listed below with the fix taken. The review also recomputed the tile's utilization
+with spare cells on the outline of release 1.1 (52.2% to 52.5%), the die-area goals, which stay as they are, the top's
+cell area (about 8,400 um2 against the goal of 8,500 um2) and the bit positions of the revision field, and found them
+sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - The top's trial ECO moves one revision net from its tie-low to the tie-high beside it. An incremental global
+       and detailed route of that net also moves neighbouring nets and wires of the clock trunks, even when they are
+       FIXED or dont_touch, so the frozen check counts them and the ``nets_rerouted`` goal fails.
+     - high
+     - The changed nets are routed in a scratch session from the DEF, with every other net held as special wiring,
+       and their wiring is spliced into the patched DEF.
+     - both trial ECOs, with ``nets_rerouted`` equal to the nets touched, and SIGNOFF PASS of their configurations
+   * - R15
+     - Spare flip-flops placed before the chains are stitched end up on the chains. Left off them, they are reported
+       as unstitched by the placed-design check (``scripts/check_placed.tcl``) and the scan shift script. With their
+       clock pin tied, the sign-off constraints check fails on an unclocked register, and when they are dont_touch
+       the tree builder stops on them.
+     - high
+     - Spare flip-flops hang on the core clock tree, are not dont_touch and are placed FIXED after global placement.
+       Their name prefix (``spare_``) lets the stitcher and the scan checks skip them and count them apart.
+     - ``scripts/check_placed.tcl`` and ``scripts/scan_shift.py`` on the 1.2 layouts, each seen to fail on a real
+       flip-flop left off its chain, and sign-off ``constrained`` and ``clocks``
+   * - R16
+     - An ECO configuration named after its file needs a locked limits file of that name, and the lock check fails.
+       Named after its level, it empties the level's sign-off folder, which the top's ``levels`` check reads, and its
+       record overwrites the level's rows. A revision set in the package that both levels read changes the tile's
+       sources, and ``levels`` fails.
+     - medium
+     - ECO configurations are named as variants of their level and are first tried with ``--only lock``. The
+       revision is set in ``bfp_revision_pkg``, which only the top reads.
+     - ``signoff run --only lock`` of each ECO configuration, and the top's ``levels`` check after both trials
+   * - R17
+     - With spare cells at 3% of the tile's 3,824.5 um2 (114.7 um2), a tile cell-area goal of 3,950 um2 leaves
+       10.8 um2, about 185 delay cells, for hold repair. The difference between the repairing stage and sign-off was
+       measured at up to 5.9 ps, and the tile kept only +1.1 ps of hold at sign-off.
+     - medium
+     - Spare cells take 1% to 2.5% of each level's cell area, and the tile's cell-area goal is 3,980 um2.
+     - the tile's sign-off cell area in release 1.2 against the goal, and its hold buffer count
+   * - R18
+     - With the tie cells kept but their nets free, synthesis folds each constant revision bit into the output
+       register's logic. The ties then drive nothing and no single wire or via can flip the bit. Tie-fanout repair
+       also puts a new tie beside the load.
+     - medium
+     - Both ties of every pair and the bit's net are dont_touch from synthesis on.
+     - a check of the final netlist that each revision net runs from its pair to the output register's logic, seen to
+       fail once, and the top's trial ECO, which flips bit 0 in metal only

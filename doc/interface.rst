@@ -208,13 +208,21 @@ or reset, kept in 32 bits (modulo 2\ :sup:`32`) and zero-extended.
    * - 5
      - ``[383:320]``
      - flags, bit 0 set when the phase is BUILD at the flush, bit 1 set when a control pair of the batch mismatched
-   * - 6, 7
-     - ``[511:384]``
+   * - 6
+     - ``[399:384]``
+     - revision, the major number in the word's bits ``[15:8]`` and the minor number in ``[7:0]``, ``16'h0102`` in
+       release 1.2
+   * - 6
+     - ``[447:400]``
+     - zero
+   * - 7
+     - ``[511:448]``
      - zero
 
-The number of lines in a batch depends on how the dispatcher spread the probe tuples over the tiles, so word 3 can
-only be compared with the lines counted at the port. With ``n`` survivors in a partition it lies between
-``ceil(n / 4)`` and ``floor((n + 3 * min(8, n)) / 4)`` lines for that partition.
+The revision is a constant of the design and is the same on every status beat. The number of lines in a batch
+depends on how the dispatcher spread the probe tuples over the tiles, so word 3 can only be compared with the lines
+counted at the port. With ``n`` survivors in a partition it lies between ``ceil(n / 4)`` and
+``floor((n + 3 * min(8, n)) / 4)`` lines for that partition.
 
 Feedthrough and scan
 --------------------

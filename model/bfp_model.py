@@ -29,6 +29,9 @@ LANE_KEEP = 0xFFFF
 STATUS_USER = 0x10
 MARKER_USER = 0x80
 
+# release 1.2, major in [15:8] and minor in [7:0] of status word 6
+REVISION = 0x0102
+
 
 def make_tuple(key, payload):
     return (key & MASK64) | ((payload & MASK64) << 64)
@@ -132,7 +135,7 @@ class Batch:
             None if lines_sent is None else lines_sent & MASK32,
             self.builds & MASK32,
             flags,
-            0,
+            REVISION,
             0,
         ]
 

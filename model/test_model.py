@@ -7,6 +7,7 @@ MASK64 = (1 << 64) - 1
 
 SEEDS = [0x4246503000000000, 0x4246503100000000, 0x4246503200000000]
 RADIX_SEED = 0x4246505200000000
+REVISION = 0x0102
 
 
 def splitmix_rows(seed, count):
@@ -116,8 +117,31 @@ def test_block_pairs_control_and_flags_mismatch():
         tdata, tkeep = bm.control_beat(bm.FLUSH)
         model.push(stream, tdata, tkeep, 1)
     words = model.batches[0].status_words(0)
-    assert words == [0, 4, 0, 0, 3, 0b11, 0, 0]
+    assert words == [0, 4, 0, 0, 3, 0b11, REVISION, 0]
     assert model.batch.number == 1
+
+
+def test_status_beat_carries_the_revision():
+    model = bm.BlockModel()
+    for stream in (0, 1):
+        tdata, tkeep = bm.control_beat(bm.FLUSH)
+        model.push(stream, tdata, tkeep, 1)
+    batch = model.batches[0]
+    tdata, tkeep, tuser, tlast = bm.status_beat(batch.status_words(0))
+    assert (tdata >> 384) & 0xFFFF == REVISION
+    assert (tdata >> 392) & 0xFF == 1
+    assert (tdata >> 384) & 0xFF == 2
+    assert tdata >> 400 == 0
+    assert (tuser, tlast) == (0x10, 1)
+    assert bm.parse_line_beat(tdata, tkeep, tuser)[6] == REVISION
+
+    # a status beat with another revision is rejected
+    words = batch.status_words(0)
+    assert batch.check([], words) == []
+    words[6] = 0x0101
+    assert batch.check([], words)
+    words[6] = REVISION | (1 << 16)
+    assert batch.check([], words)
 
 
 def test_no_false_positive_at_design_load():

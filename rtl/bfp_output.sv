@@ -155,8 +155,13 @@ module bfp_output
 
   assign first_data = ~first_data_n;
 
-  // status beat, 64-bit words with 32-bit counts
+  // status beat, 64-bit words with 32-bit counts and the revision in word 6
   logic [511:0] status_word;
+  logic [15:0]  revision;
+
+  bfp_revision u_revision (
+    .revision (revision)
+  );
 
   always_comb begin
     status_word = '0;
@@ -167,6 +172,7 @@ module bfp_output
     status_word[256 +: COUNT_BITS] = status_builds;
     status_word[320] = status_phase_build;
     status_word[321] = status_mismatch;
+    status_word[384 +: 16] = revision;
   end
 
   // output register
