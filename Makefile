@@ -42,7 +42,7 @@ TILE_RESULTS := $(call layout_results,bfp_tile,$(TILE_WORK))
 $(TILE_RESULTS)/1_2_yosys.v: $(BUILD)/bfp_tile/synth/bfp_tile.v
 	$(call layout_inputs,bfp_tile,$(TILE_WORK),$<)
 $(BUILD)/bfp_tile/flow/settings.sha: FORCE
-	@$(call stamp,$@,flow/bfp_tile/outline.tcl flow/bfp_tile/pins.tcl flow/bfp_tile/macros.tcl flow/bfp_tile/taps.tcl flow/bfp_tile/pdn.tcl flow/bfp_tile/scan_chains.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/bfp_tile/config.mk constraints/bfp_tile.sdc)
+	@$(call stamp,$@,flow/bfp_tile/outline.tcl flow/bfp_tile/pins.tcl flow/bfp_tile/macros.tcl flow/bfp_tile/taps.tcl flow/bfp_tile/pdn.tcl flow/bfp_tile/scan_chains.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan_common.tcl flow/spare_cells.tcl flow/fixed_runs.tcl flow/bfp_tile/config.mk constraints/bfp_tile.sdc)
 $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/1_2_yosys.v $(BUILD)/bfp_tile/flow/settings.sha
 	rm -f $(TILE_RESULTS)/2_*.odb $(TILE_RESULTS)/3_*.odb
 	$(call layout,bfp_tile,$(TILE_WORK),place) > $(TILE_WORK)/place.log 2>&1 || { tail -30 $(TILE_WORK)/place.log; exit 1; }
@@ -92,6 +92,7 @@ ci: longlife ci-bench-bfp_tile ci-bench-bfp_top tile-place tile-check tile-prove
 	@echo "ci: all checks passed"
 include scripts/checks.mk
 -include scripts/buffers.mk
+-include scripts/eco.mk
 
 # hand-off views of both levels: the routed database and DEF, GDS, LEF, Liberty at three corners, routed
 # netlist, SPEF, the constraints of each mode written out at the slow and fast corners, and the source

@@ -36,13 +36,19 @@ proc scan_centre {box} {
 # scan flip-flops by clock port, each as {x y inst}
 proc scan_flops {} {
     set flops {}
+    set spares 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} {
+            incr spares
+            continue
+        }
         set clock [scan_clock_port $inst]
         if {$clock eq ""} { error "scan chains: no clock port found for [$inst getName]" }
         lassign [scan_centre [$inst getBBox]] x y
         dict lappend flops $clock [list $x $y $inst]
     }
+    puts "scan chains: spare flip-flops: $spares, on no chain"
     return $flops
 }
 

@@ -50,6 +50,10 @@ export MIN_CLK_ROUTING_LAYER = M2
 export SCAN_CHAINS = core_clk 0 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_chains.tcl
 export PLACE_DENSITY = 0.60
+# spare islands, every cell within 25 um of one at the end: 20 um here leaves room for legalization
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
+export SPARE_REACH = 20
+export SPARE_CLOCK = core_clk
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 # Timing-driven placement weights nets but adds no buffers: those of its repair passes, made while the

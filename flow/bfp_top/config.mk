@@ -51,6 +51,11 @@ export MIN_CLK_ROUTING_LAYER = M2
 export SCAN_CHAINS = core_clk 32 4 fabric_clk 36 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_chains.tcl
 export PLACE_DENSITY = 0.45
+# revision tie pairs and spare islands, every cell within 40 um of an island at the end
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place_finish.tcl
+export SPARE_REACH = 35
+export SPARE_SHIFT = 70
+export SPARE_CLOCK = core_clk
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
