@@ -32,8 +32,31 @@ Checks
        gates that ``scan_en`` opens (the AND at the top's tile scan outputs) and the tiles' own chains. The
        simulator then shifts a random pattern into every chain with ``scan_en`` at 1 and the kit's cell models, and
        the pattern must come out at exactly the traced length, with the polarity of its scan flip-flops and
-       inverters (``SDFH`` has only ``QN``). Every scan flip-flop must be on exactly one chain.
+       inverters (``SDFH`` has only ``QN``). Every scan flip-flop must be on exactly one chain. Spare flip-flops
+       (``spare_*``) are counted apart and must be on no chain. The placed-tile check (``check_placed.tcl``, run
+       by ``tile-check``) and the stitching's list of scan flip-flops leave them out the same way.
      - length and polarity exact, every chain
+   * - ``spare_islands.py``
+     - ``check-spares`` (``check-spares-tile``, ``check-spares-top``)
+     - Reads the final DEF of each level with the kit's abstracts. An island is the set of cells named
+       ``spare_<III>_*``. For every placed standard cell with signal pins the Manhattan distance from its centre to
+       the outline of the nearest island is taken. Fill, decap and tap cells, the tiles and the spares themselves are
+       left out. Each island must hold the whole mix of 17 cells with the planned masters, every spare must be
+       ``FIXED``, every input must be on the island's ``spare_<III>_low`` (which reaches no other pin), every output
+       open but the tie-low's, and the spare flip-flops' ``CLK`` must be on the ``core_clk`` tree. The report gives
+       the islands, the spares by master, their area and its share of the level's standard-cell area (fill, decap
+       and taps not counted), and the worst distance with its cell and place. ``dont_touch`` is not in the DEF and is
+       not checked.
+     - 25 um in the tile, 40 um at the top; spare area 1% to 2.5%
+   * - ``revision_nets.py``
+     - ``check-revision``
+     - Reads the top's netlist as the router writes it from the final layout, and the final DEF. For each of the 16
+       bits of ``REVISION`` (``rtl/bfp_revision_pkg.sv``) both ties of ``u_output.u_revision.g_bit[N].pair`` must
+       exist and exactly one of them must drive a net that is read. That net is traced through combinational cells
+       and must reach the ``D`` pin of ``u_output.line_data_n[384+N]`` and no other register. The tie that is read
+       must match the bit (``tie_high`` for 1). In the DEF both ties must stand in one row, abutting or at most one
+       cell width apart.
+     - every bit
    * - ``xcheck_tile_tb.sv``, ``xcheck_top_tb.sv``
      - ``check-xcheck-tile``, ``check-xcheck-top``
      - Four-state run of the RTL from all X, with the project's macro and clock-gate models. Reset is held for the
@@ -96,7 +119,8 @@ Checks
    * - ``layout_cells.tcl``, ``cell_counts.py``, ``cell_breakdown.py``
      - ``cell-counts``, ``tile-size``
      - A report, not a check against a limit: cells of the tile and of the top's own netlist at synthesis,
-       placement and the final layout (every standard cell but taps, fill and decap), and of the block of eight
+       placement and the final layout (every standard cell but taps, fill and decap, spare cells among them and
+       also counted apart, never as registers), and of the block of eight
        tiles and the top, beside the specification's estimates, and the top's cells by unit in its synthesized
        and final netlists. It stops on a missing count, a cell of no known library or a cell it cannot give to a
        unit.
@@ -130,7 +154,7 @@ Seen to fail
 
 Each check was run at least once on a bad input.
 
-Seven of the bad inputs stand in the sign-off configurations as faults (``[[fault]]``), so that every whole sign-off
+Ten of the bad inputs stand in the sign-off configurations as faults (``[[fault]]``), so that every whole sign-off
 run plants each in a copy of the project and its build, runs the check's make target there, and passes only when the
 target succeeds on the clean copy and fails with the expected message on the damaged one. The patches and the DEF
 damage script (``damage_def.py``) are in ``tests/faults/``.
@@ -165,6 +189,19 @@ damage script (``damage_def.py``) are in ``tests/faults/``.
    * - ``feed_point_moved`` (top)
      - ``check-sources``
      - One committed VDD feed point of the top moved 1 um off its bump.
+   * - ``tile_flop_unchained`` (tile)
+     - ``check-scan-tile``
+     - The 1,000th flip-flop of the tile's DEF that feeds another one's scan input taken out of its chain, its
+       follower's ``SI`` moved to its own predecessor: chain 0 shifts 1,209 flip-flops correctly, and 4,840 of 4,841
+       scan flip-flops are on chains.
+   * - ``tile_islands_removed`` (tile)
+     - ``check-spares-tile``
+     - The islands within 40 um of the tile's middle (62, 84 um) removed with their nets: 9 of 40 islands gone,
+       3,369 cells farther than 25 um from an island, the worst at 46.95 um.
+   * - ``revision_bit_cut`` (top)
+     - ``check-revision``
+     - The ``D`` pin of ``u_output.line_data_n[387]`` cut from its net in the top's DEF, so that the net of bit 3
+       reaches no register.
 
 Flat timing, the IR sum, the clock-trunk report and utilization are not among the faults: flat timing takes about ten
 minutes a session, the IR sum reads the top's own sign-off report, which a whole run empties first, and the last two
@@ -216,6 +253,19 @@ outside the repository.
    * - ``cell_breakdown.py``, ``cell_counts.py``
      - The top's synthesized netlist with one cell renamed to a size the library lacks: stopped with status 1. A
        layout log without its count line: stopped with status 1.
+   * - ``spare_islands.py``
+     - A copy of the 1.2 tile's DEF with one spare ``PLACED``, one of the wrong master, one removed, one input
+       unconnected, one output on the tie-low net and one flip-flop's clock unconnected: each was reported, 8 misses,
+       status 1. The 1.1 tile without islands: no islands and a share of 0%, status 1.
+   * - ``revision_nets.py``
+     - The synthesized top with the ``D`` pin of ``line_data_n[387]`` tied to 0, a package of revision 0x0103 and
+       a placement of the ties of bit 5 with 0.400 um between them: bit 3 reached no register, bit 0 read
+       ``tie_low`` for a 1, and bit 5's ties were farther apart than one cell width (0.162 um), status 1.
+   * - ``check_placed.tcl``, ``scan_shift.py``
+     - The placed and the final 1.2 tile with one flip-flop taken out of its chain (``damage_def.py unchain``):
+       the placed check reported ``4840 flip-flops in chains of 4841 scan flip-flops`` and the shift
+       ``1 scan flip-flops on no chain``, both with status 1, while each chain still shifted at its traced length.
+       Both count the 80 spare flip-flops apart.
    * - ``ir_sum.py``
      - Reports of 4.0 and 9.0 mV: 13.0 mV in sum. A sign-off report in which ``ir`` did not run, and a missing
        report, were listed as misses with no sum.

@@ -10,13 +10,14 @@ from pathlib import Path
 STAGES = ["1_synth", "3_1_place_gp_skip_io", "3_3_place_gp", "3_4_place_resized", "4_1_cts", "5_1_grt", "6_final"]
 SHORT = {"1_synth": "1_synth", "3_1_place_gp_skip_io": "3_1_gp_io", "3_3_place_gp": "3_3_gp",
          "3_4_place_resized": "3_4_rsz", "4_1_cts": "4_1_cts", "5_1_grt": "5_1_grt", "6_final": "6_final"}
-CLASSES = ["clock tree", "port buffers", "hold", "setup repair", "slew/capacitance repair", "synthesis"]
+CLASSES = ["clock tree", "port buffers", "hold", "setup repair", "slew/capacitance repair", "synthesis", "spare"]
 PATH_CLASSES = ["scan hop in shift", "port register", "tile boundary", "feedthrough", "within a unit"]
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 PORT_BUFFER = re.compile(r"^(input|output|port_buffer)")
+SPARE = re.compile(r"^spare_\d{3}_")
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|macro_clock_buffer|clock|delay|core_clk|fabric_clk)|_clk_tap")
 RECORD_FIELDS = {"design": 3, "instance": 8, "pin": 5, "port": 6, "clock_net": 2, "clock_pin": 6, "hold_path": 8,
                  "stage": 4, "stage_count": 3, "removed": 2, "kept": 2}
@@ -228,7 +229,9 @@ def classify(netlist, first, logs):
             fail(f"repeater {name} of the final layout is in no stage database")
         stages[name] = stage
         clock_name = CLOCK_NAME.search(name)
-        if item["clock"] or (clock_name and netlist.inputs(name)[0] in netlist.clock_nets):
+        if SPARE.match(name):
+            classes[name] = "spare"
+        elif item["clock"] or (clock_name and netlist.inputs(name)[0] in netlist.clock_nets):
             classes[name] = "clock tree"
         elif clock_name:
             fail(f"{name} has a clock-tree name but is on no clock net")
@@ -556,7 +559,7 @@ def report_scan_hops(netlist, classes, timing, margin):
             if netlist.is_sequential(inst) and "CLK" in netlist.pins[inst]}
     hops = collections.defaultdict(list)
     for inst, item in netlist.instances.items():
-        if not SCAN_FLOP.match(item["master"]) or "SI" not in netlist.pins[inst]:
+        if not SCAN_FLOP.match(item["master"]) or "SI" not in netlist.pins[inst] or SPARE.match(inst):
             continue
         source, chain = netlist.repeaters_before(netlist.pins[inst]["SI"][1])
         path = timing.paths.get(("prerepair", f"{inst}/SI"))

@@ -7,7 +7,8 @@ of their own: such a cell belongs to the unit of the nearest named cells that it
 common one where several are equally near, or, where its output reaches only ports, to the unit of those
 ports. Cells that reach neither are traced back to their drivers the same way. Clock-tree cells of layout
 (clock buffers and the inverters and delay cells on clock nets) form a row of their own; so do the cells
-the scan stitching added (names from the stitching script) and the cells that gate scan inputs at the top.
+the scan stitching added (names from the stitching script) and the cells that gate scan inputs at the top, and
+so do the spare cells (spare_<III>_<role>).
 Tiles, SRAMs, taps, fill and decap are not counted.
 
 usage: cell_breakdown.py --netlist FILE --liberty-dir DIR [--json OUT] [--check-total N]
@@ -40,6 +41,7 @@ PORT_UNITS = [
 NOT_COUNTED = ("bfp_tile", "fakeram_", "fakeregfile_", "TAPCELL", "FILLER", "DECAP")
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|cts_|delay_|core_clk_tap|fabric_clk_tap|clk_)")
 SCAN_ADDED = re.compile(r"^(scan_|lockup)")
+SPARE = re.compile(r"^spare_\d{3}_")
 
 
 def fail(message):
@@ -155,7 +157,9 @@ def main():
 
     unit = {}
     for name, (cell, pins) in counted.items():
-        if clock_cell(name, cell):
+        if SPARE.match(name):
+            unit[name] = "spare"
+        elif clock_cell(name, cell):
             unit[name] = "clock tree"
         elif SCAN_ADDED.match(name):
             unit[name] = "scan"
@@ -186,7 +190,7 @@ def main():
                         continue
                     seen_cells.add(other)
                     other_cell, other_pins = instances[other]
-                    if other in unit and unit[other] != "clock tree":
+                    if other in unit and unit[other] not in ("clock tree", "spare"):
                         found[unit[other]] += 1
                         continue
                     if other_cell.startswith("bfp_tile"):
@@ -222,7 +226,7 @@ def main():
     registers = collections.Counter(unit[name] for name, (cell, _) in counted.items()
                                     if name in unit and re.match(r"(SDFH|DFF)", cell))
     total = sum(rows.values())
-    order = [u for u, _ in UNITS] + ["scan", "clock tree", "not attributed"]
+    order = [u for u, _ in UNITS] + ["scan", "clock tree", "spare", "not attributed"]
     print(f"cells of {Path(args.netlist).name} by unit")
     print(f"{'unit':28s} {'cells':>8s} {'registers':>10s}")
     for name in order:

@@ -3,10 +3,10 @@
 
 usage: cell_counts.py --tile-synth LOG --top-synth LOG --layout-log LOG [--layout-log LOG ...]
 Each synthesis log gives a line "cells N", which counts the macros and hardened blocks too; each layout log a line
-"cells: LEVEL STAGE, N cells, R registers, M macros, B hardened blocks, H hold buffers" from
+"cells: LEVEL STAGE, N cells, R registers, M macros, B hardened blocks, H hold buffers, S spare cells" from
 scripts/layout_cells.tcl, whose macros and blocks are taken off the synthesis count, so that every count is of
-standard cells. Exit 1 when a count is missing. The estimates are those of the specification, and the hold buffer
-goals those of release 1.1.
+standard cells. The spare cells are among the N cells of a layout and are reported apart. Exit 1 when a count is
+missing. The estimates are those of the specification, and the hold buffer goals those of release 1.1.
 """
 import argparse
 import re
@@ -42,13 +42,15 @@ def main():
     macros = {}
     boxes = {}
     holds = {}
+    spares = {}
     for path in args.layout_log:
         found = re.findall(r"^cells: (\S+) (\S+), (\d+) cells, (\d+) registers, (\d+) macros, (\d+) hardened blocks, "
-                           r"(\d+) hold buffers", Path(path).read_text(), re.M)
+                           r"(\d+) hold buffers, (\d+) spare cells", Path(path).read_text(), re.M)
         if not found:
             fail(f"no cell count in {path}")
-        level, stage, cells, _, macro_count, block_count, hold = found[-1]
+        level, stage, cells, _, macro_count, block_count, hold, spare = found[-1]
         holds[(level, stage)] = int(hold)
+        spares[(level, stage)] = int(spare)
         counts[(level, {"3_place": "placed", "6_final": "final"}[stage])] = int(cells)
         macros[level] = int(macro_count)
         if boxes.setdefault(level, int(macro_count) + int(block_count)) != int(macro_count) + int(block_count):
@@ -83,6 +85,9 @@ def main():
         if (level, "6_final") not in holds:
             fail(f"no hold buffer count of the final {level}")
         print(f"hold buffers, {label}: {holds[(level, '6_final')]} final (goal at most {HOLD_GOALS[level]})")
+    for level, label, _ in rows:
+        print(f"spare cells, {label}: {spares[(level, '3_place')]} placed, {spares[(level, '6_final')]} final "
+              f"(among the cells above)")
 
 
 if __name__ == "__main__":

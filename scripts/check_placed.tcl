@@ -27,6 +27,7 @@ set cell_area 0.0
 set macro_area 0.0
 set macros {}
 set flops 0
+set spare_flops 0
 set plain_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -38,7 +39,9 @@ foreach inst [$block getInsts] {
     }
     if {[$master isFiller] || [string match DECAP* [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
-    if {[string match SDFH* [$master getName]]} { incr flops }
+    if {[string match SDFH* [$master getName]]} {
+        if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr flops }
+    }
     if {[string match DFF* [$master getName]]} { incr plain_flops }
 }
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
@@ -247,6 +250,7 @@ proc next_hop {net port} {
     return {}
 }
 set chained 0
+set spares_chained 0
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
@@ -257,6 +261,7 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
         lassign $hop kind object
         if {$kind eq "port"} { set reached [$object getName]; break }
         incr length
+        if {[string match spare_* [$object getName]]} { incr spares_chained }
         set net [[$object findITerm QN] getNet]
     }
     if {$reached eq ""} {
@@ -266,7 +271,13 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
     }
     incr chained $length
 }
+set chained [expr {$chained - $spares_chained}]
 if {$chained != $flops} { miss "$chained flip-flops in chains of $flops scan flip-flops" } else { pass "$flops flip-flops in the chains" }
+if {$spares_chained} {
+    miss "$spares_chained of $spare_flops spare flip-flops in chains"
+} else {
+    pass "spare flip-flops: $spare_flops, on no chain"
+}
 
 # routing layers of the flow
 if {$::env(MAX_ROUTING_LAYER) ne $::env(PLANNED_TOP_LAYER)} {

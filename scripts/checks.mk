@@ -1,14 +1,19 @@
 # own checks of both levels, beside the sign-off command
 .PHONY: own-checks check-netlist-tile check-netlist-top check-scan-tile check-scan-top check-xcheck-tile \
-	check-xcheck-top check-slvt check-channels check-flat-timing check-ir cell-counts
+	check-xcheck-top check-slvt check-channels check-flat-timing check-ir cell-counts check-spares check-spares-tile \
+	check-spares-top check-revision
 
 CHECKS := $(BUILD)/checks
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-# limits: SLVT share in percent, channel width in um, static drop of both levels at SS in mV (2% of 0.63 V)
+# limits: SLVT share in percent, channel width in um, static drop of both levels at SS in mV (2% of 0.63 V),
+# distance from a cell to the nearest spare island in um, spare area in percent of the standard-cell area
 SLVT_LIMIT := 28
 CHANNEL_LIMIT := 12
 IR_SUM_LIMIT := 12.6
+SPARE_TILE_LIMIT := 25
+SPARE_TOP_LIMIT := 40
+SPARE_SHARE := 1.0 2.5
 
 # final layouts and parasitics of both levels
 # A placed top can stand in for the final one: CHECK_TOP_LAYOUT=its DEF and CHECK_TOP_SPEF_KIND=estimate,
@@ -23,7 +28,7 @@ CHECK_TOP_SPEF ?= $(if $(filter estimate,$(CHECK_TOP_SPEF_KIND)),$(CHECKS)/bfp_t
 CHECK_TOP_EXISTS := $(wildcard $(CHECK_TOP_LAYOUT))
 
 own-checks: check-scan-tile check-scan-top check-xcheck-tile check-xcheck-top check-slvt check-channels \
-	check-flat-timing check-ir cell-counts
+	check-flat-timing check-ir cell-counts check-spares check-revision
 
 # netlists of the layouts, written by the router without fill, decap and tap cells
 check-netlist-tile:
@@ -49,6 +54,22 @@ check-scan-tile: check-netlist-tile
 	$(call scan_shift,bfp_tile,$(CHECKS)/bfp_tile/bfp_tile.v,$(CHECKS)/scan_bfp_tile)
 check-scan-top: check-netlist-tile check-netlist-top
 	$(call scan_shift,bfp_top,$(CHECKS)/bfp_tile/bfp_tile.v $(CHECKS)/bfp_top/bfp_top.v,$(CHECKS)/scan_bfp_top)
+
+# spare islands of both levels: distance from every cell, share of the area, each island complete and tied
+CHECK_CELL_LEFS := $(addprefix $(CHECK_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_64x64.lef)
+check-spares: check-spares-tile check-spares-top
+check-spares-tile:
+	python3 scripts/spare_islands.py --def $(CHECK_TILE_LAYOUT) $(addprefix --lef ,$(CHECK_CELL_LEFS)) \
+		--limit $(SPARE_TILE_LIMIT) --share $(SPARE_SHARE)
+check-spares-top:
+	python3 scripts/spare_islands.py --def $(CHECK_TOP_LAYOUT) $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_TILE_LEF)) \
+		--limit $(SPARE_TOP_LIMIT) --share $(SPARE_SHARE)
+
+# revision field of the top: one tie of each pair read, up to its bit of the output register, the pair side by side
+check-revision: check-netlist-top
+	python3 scripts/revision_nets.py --netlist $(CHECKS)/bfp_top/bfp_top.v --def $(CHECK_TOP_LAYOUT) \
+		$(addprefix --lef ,$(CHECK_CELL_LEFS)) --package rtl/bfp_revision_pkg.sv
 
 # four-state run of the RTL from all X through a reset of the minimum length
 # $(call xcheck,LEVEL,SOURCES)

@@ -3,7 +3,8 @@
 # count every standard cell but taps, fill and decap; registers are the flip-flops among them. On the placed
 # database it also takes setup slack at the slow corner with ideal clocks, as placement leaves the design,
 # on wires estimated from the placement. Prints one line "cells: ..." and exits 1 when a figure cannot
-# be taken. Hold buffers are the buffers that hold repair put in, by their names (hold*).
+# be taken. Hold buffers are the buffers that hold repair put in, by their names (hold*). Spare cells
+# (spare_*) are counted among the cells and apart, and never as registers or hold buffers.
 source $::env(SCRIPTS_DIR)/load.tcl
 
 proc fail {message} {
@@ -23,6 +24,7 @@ set registers 0
 set macros 0
 set blocks 0
 set hold_buffers 0
+set spares 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -34,13 +36,17 @@ foreach inst [$block getInsts] {
     if {[string match TAPCELL* [$master getName]]} continue
     if {![$inst isPlaced]} { fail "[$inst getName] is not placed" }
     incr cells
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     if {[regexp {^(SDFH|DFF)} [$master getName]]} { incr registers }
     if {[string match hold* [$inst getName]] && [regexp {^(BUF|HB)} [$master getName]]} { incr hold_buffers }
 }
 if {!$cells} { fail "no standard cells in $stage.odb" }
 
-set line [format "cells: %s %s, %d cells, %d registers, %d macros, %d hardened blocks, %d hold buffers" \
-    [$block getName] $stage $cells $registers $macros $blocks $hold_buffers]
+set line [format "cells: %s %s, %d cells, %d registers, %d macros, %d hardened blocks, %d hold buffers, %d spare cells" \
+    [$block getName] $stage $cells $registers $macros $blocks $hold_buffers $spares]
 if {$stage eq "3_place"} {
     estimate_parasitics -placement
     set wns [sta::worst_slack_cmd max]

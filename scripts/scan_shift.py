@@ -12,6 +12,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 GATE = re.compile(r"^(AND|NAND|OR|NOR)\d+x")
+SPARE = re.compile(r"^\\?spare_")
 MARGIN = 160
 
 
@@ -41,7 +42,11 @@ class Level:
                 if pin in netlist.OUTPUT_PINS:
                     for net in nets:
                         self.drivers[net] = ("cell", cell, name, pin, pins)
-        self.scan_flops = {name for cell, name, pins in module.instances if SCAN_FLOP.match(cell)}
+        # spare flip-flops are on no chain and counted apart
+        self.scan_flops = {name for cell, name, pins in module.instances
+                           if SCAN_FLOP.match(cell) and not SPARE.match(name)}
+        self.spare_flops = {name for cell, name, pins in module.instances
+                            if SCAN_FLOP.match(cell) and SPARE.match(name)}
         self.other_flops = {name for cell, name, pins in module.instances
                             if re.match(r"^(DFF|DHL|DLL|SDF)", cell) and not SCAN_FLOP.match(cell)}
 
@@ -265,8 +270,10 @@ def prepare(arguments):
             "chains": {index: {key: value for key, value in chain.items() if key != "flops"}
                        for index, chain in level.chains.items()},
             "scan_flops": len(level.scan_flops),
-            "on_chains": len(set(on_chains)),
+            "on_chains": len(set(on_chains) - level.spare_flops),
             "on_two_chains": len(on_chains) - len(set(on_chains)),
+            "spare_flops": len(level.spare_flops),
+            "spares_on_chains": sorted(level.spare_flops & set(on_chains)),
             "other_flops": len(level.other_flops),
         }
     with open(os.path.join(arguments.work, "chains.json"), "w") as file:
@@ -355,6 +362,12 @@ def judge(arguments):
               f"{level['other_flops']} other flip-flops")
         if level["on_chains"] != level["scan_flops"]:
             misses.append(f"{name}: {level['scan_flops'] - level['on_chains']} scan flip-flops on no chain")
+        if level["spares_on_chains"]:
+            print(f"{name}: spare flip-flops: {level['spare_flops']}, {len(level['spares_on_chains'])} on chains")
+            misses.append(f"{name}: {len(level['spares_on_chains'])} spare flip-flops on chains, such as "
+                          f"{level['spares_on_chains'][0]}")
+        else:
+            print(f"{name}: spare flip-flops: {level['spare_flops']}, on no chain")
         if level["on_two_chains"]:
             misses.append(f"{name}: {level['on_two_chains']} flip-flops on two chains")
     for miss in misses:

@@ -49,6 +49,78 @@ def move(text, inst, dx_um):
     return text[:match.start(2)] + str(x) + text[match.end(2):]
 
 
+def remove_islands(text, x_um, y_um, radius_um):
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;$", text, re.MULTILINE).group(1))
+    start, end = section(text, "COMPONENTS")
+    near = set()
+    placed = re.compile(r"^\s*- spare_(\d{3})_\w+ \S+ .*?\( (-?\d+) (-?\d+) \)", re.MULTILINE)
+    for number, x, y in placed.findall(text[start:end]):
+        if abs(int(x) / units - x_um) + abs(int(y) / units - y_um) <= radius_um:
+            near.add(number)
+    if not near:
+        sys.exit(f"damage_def: no island within {radius_um:g} um of ({x_um:g}, {y_um:g})")
+    pattern = rf"spare_(?:{'|'.join(sorted(near))})_\w+"
+    body, count = re.subn(rf"^\s*- {pattern} [^;]*;\n", "", text[start:end], flags=re.MULTILINE)
+    text = text[:start] + body + text[end:]
+    text = re.sub(r"^COMPONENTS (\d+) ;", lambda match: f"COMPONENTS {int(match.group(1)) - count} ;", text,
+                  flags=re.MULTILINE)
+    start, end = section(text, "NETS")
+    low = rf"spare_(?:{'|'.join(sorted(near))})_low"
+    body, nets = re.subn(rf"^\s*- {low} [^;]*;\n", "", text[start:end], flags=re.MULTILINE)
+    body = re.sub(rf"\( {pattern} \w+ \) ?", "", body)
+    text = text[:start] + body + text[end:]
+    text = re.sub(r"^NETS (\d+) ;", lambda match: f"NETS {int(match.group(1)) - nets} ;", text, flags=re.MULTILINE)
+    print(f"damage_def: islands {', '.join(sorted(near))} removed, {count} spare cells")
+    return text
+
+
+def unchain(text, number):
+    start, end = section(text, "COMPONENTS")
+    flops = [name for name in re.findall(r"^\s*- (\S+) SDFH", text[start:end], re.MULTILINE)
+             if not name.startswith("spare_")]
+    start, end = section(text, "NETS")
+    nets = text[start:end].split(";")
+    scan_in = {}
+    scan_out = {}
+    for index, statement in enumerate(nets):
+        head = statement.split(" + ", 1)[0]
+        for inst, pin in re.findall(r"\( (\S+) (SI|QN) \)", head):
+            (scan_in if pin == "SI" else scan_out)[inst] = index
+    known = set(flops)
+    found = 0
+    for flop in flops:
+        if flop not in scan_in or flop not in scan_out:
+            continue
+        head = nets[scan_out[flop]].split(" + ", 1)[0]
+        following = [inst for inst in re.findall(r"\( (\S+) SI \)", head) if inst in known and inst != flop]
+        if not following:
+            continue
+        found += 1
+        if found < number:
+            continue
+        # the next flip-flop reads what the taken one read, which then feeds no scan input
+        moved = f"( {following[0]} SI )"
+        nets[scan_out[flop]] = re.sub(re.escape(moved) + " ?", "", nets[scan_out[flop]], count=1)
+        before = nets[scan_in[flop]]
+        at = before.index(f"( {flop} SI )")
+        nets[scan_in[flop]] = before[:at] + moved + " " + before[at:]
+        names = [name.replace("\\", "") for name in (flop, following[0])]
+        print(f"damage_def: {names[0]} taken out of its chain, {names[1]} now follows its predecessor")
+        return text[:start] + ";".join(nets) + text[end:]
+    sys.exit(f"damage_def: only {found} flip-flops followed directly by another")
+
+
+def detach(text, inst, pin):
+    start, end = section(text, "NETS")
+    escaped = inst.replace("[", "\\[").replace("]", "\\]")
+    for name in (escaped, inst):
+        body, count = re.subn(rf"\( {re.escape(name)} {re.escape(pin)} \) ?", "", text[start:end], count=1)
+        if count:
+            print(f"damage_def: {inst} {pin} left unconnected")
+            return text[:start] + body + text[end:]
+    sys.exit(f"damage_def: no connection of {inst} {pin}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -64,6 +136,18 @@ def main():
     command.add_argument("def_file")
     command.add_argument("inst")
     command.add_argument("dx_um", type=float)
+    command = commands.add_parser("remove-islands")
+    command.add_argument("def_file")
+    command.add_argument("x_um", type=float)
+    command.add_argument("y_um", type=float)
+    command.add_argument("radius_um", type=float)
+    command = commands.add_parser("unchain")
+    command.add_argument("def_file")
+    command.add_argument("number", type=int)
+    command = commands.add_parser("detach")
+    command.add_argument("def_file")
+    command.add_argument("inst")
+    command.add_argument("pin")
     arguments = parser.parse_args()
 
     with open(arguments.def_file) as stream:
@@ -72,8 +156,14 @@ def main():
         text = cut_pin(text, arguments.pin, arguments.number)
     elif arguments.command == "swap-vt":
         text = swap_vt(text, arguments.old, arguments.new)
-    else:
+    elif arguments.command == "move":
         text = move(text, arguments.inst, arguments.dx_um)
+    elif arguments.command == "remove-islands":
+        text = remove_islands(text, arguments.x_um, arguments.y_um, arguments.radius_um)
+    elif arguments.command == "unchain":
+        text = unchain(text, arguments.number)
+    else:
+        text = detach(text, arguments.inst, arguments.pin)
 
     # a new file in place of the old one, which may be a link to the real build
     folder = os.path.dirname(os.path.abspath(arguments.def_file))
