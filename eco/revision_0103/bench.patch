@@ -1,0 +1,33 @@
+--- a/tb/bfp_top_tb.sv
++++ b/tb/bfp_top_tb.sv
+@@ -8,7 +8,7 @@
+   localparam int RESET_OPTIONS = 3;
+ 
+   // revision in status word 6, major in [15:8] and minor in [7:0]
+-  localparam logic [15:0] EXPECTED_REVISION = 16'h0102;
++  localparam logic [15:0] EXPECTED_REVISION = 16'h0103;
+ 
+   typedef logic [63:0] key_queue_t[$];
+ 
+--- a/model/bfp_model.py
++++ b/model/bfp_model.py
+@@ -30,7 +30,7 @@
+ MARKER_USER = 0x80
+ 
+ # release 1.2, major in [15:8] and minor in [7:0] of status word 6
+-REVISION = 0x0102
++REVISION = 0x0103
+ 
+ 
+ def make_tuple(key, payload):
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -7,7 +7,7 @@
+ 
+ SEEDS = [0x4246503000000000, 0x4246503100000000, 0x4246503200000000]
+ RADIX_SEED = 0x4246505200000000
+-REVISION = 0x0102
++REVISION = 0x0103
+ 
+ 
+ def splitmix_rows(seed, count):

@@ -1,0 +1,10 @@
+--- a/rtl/bfp_revision_pkg.sv
++++ b/rtl/bfp_revision_pkg.sv
+@@ -1,6 +1,6 @@
+ package bfp_revision_pkg;
+ 
+   // major in [15:8], minor in [7:0]
+-  localparam logic [15:0] REVISION = 16'h0102;
++  localparam logic [15:0] REVISION = 16'h0103;
+ 
+ endpackage
