@@ -9,8 +9,8 @@ puts "clock trunk on [join $::trunk_layers -], [llength $nets] trunk nets"
 # tracks that the platform holds back on every layer. On M2 the last overflow of the global route, one track
 # on a few edges among the dispatcher's cells, lay where the router's own estimate stood at 97% of what
 # detailed routing can fill.
-# With the spare islands in the spine, eight edges there passed the reserve of 0.15 by one track each, while
-# the router still saw free tracks on all of them; 0.12 on M4 keeps most of the reserve.
+# With the spare islands in the spine, eight edges there passed the reserve of 0.15 on M4 by one track each,
+# while the router still saw free tracks on all of them; 0.12 keeps most of the reserve.
 set_global_routing_layer_adjustment M2 0.20
 set_global_routing_layer_adjustment M4 0.12
 set_global_routing_layer_adjustment M6 0.15
