@@ -22,7 +22,7 @@ eco_base_results = $(if $(filter bfp_top,$(1)),$(TOP_RESULTS),$(TILE_RESULTS))
 eco_base_final = $(BUILD)/$(1)/final/$(1).def
 eco_extra = $(if $(filter bfp_top,$(1)),$(ECO_TOP_EXTRA))
 eco_synth_libs = $(if $(filter bfp_top,$(1)),$(abspath $(TOP_TILE_VIEWS))/bfp_tile_slow.lib)
-eco_prove = $(if $(filter bfp_top,$(1)),PROVE_BLOCK_LIBS=$(TOP_TILE_VIEWS)/bfp_tile_slow.lib PROVE_BLACKBOXES=bfp_tile PROVE_CLOCKS="'core_clk'$(comma) 'fabric_clk'" \
+eco_prove = $(if $(filter bfp_top,$(1)),PROVE_BLOCK_LIBS=$(realpath $(TOP_TILE_VIEWS))/bfp_tile_slow.lib PROVE_BLACKBOXES=bfp_tile PROVE_CLOCKS="'core_clk'$(comma) 'fabric_clk'" \
 	PROVE_CONTROL_RULE=off PROVE_WALL_S=3600)
 
 eco-check:
