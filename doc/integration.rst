@@ -183,6 +183,33 @@ Constraints of each mode (``func``, ``shift``) are written out whole for the slo
 and read the long-life run-time file (``build/longlife/LEVEL.tcl``, written by ``scripts/longlife.tcl``) and the
 sign-off command's port-budget procedures.
 
+Revision and spare cells
+------------------------
+
+Status word 6 carries the block's revision in its bits [15:0], major in [15:8] and minor in [7:0]: 0x0102 for
+release 1.2. The rest of word 6 and all of word 7 read zero (``doc/interface.rst``). Each revision bit comes from its
+own pair of tie cells in the top (``u_output.u_revision.g_bit[N].pair``), a ``TIEHIx1`` and a ``TIELOx1`` placed side
+by side near the output register, with only one of them read. A change of the revision is a change of one short wire
+or via a bit.
+
+Both levels carry islands of spare cells in their base layers, placed FIXED after global placement, 40 in each tile
+and 90 at the top. Every island holds the same 17 cells: two ``INVx2`` and two ``INVx4``, one ``BUFx2`` and one
+``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, one ``XOR2x2``, one ``AOI22x1``, one ``OAI22x1``, two ``SDFHx1`` and one
+``TIELOx1`` and one ``TIEHIx1`` (all RVT), about 2.09 um2. Inputs are tied to the island's own tie-low net
+(``spare_III_low``) and outputs are open. The spare flip-flops are clocked by ``core_clk``'s tree and are on no scan
+chain. Instances are named ``spare_III_ROLE``. Every placed cell lies within 25 um (Manhattan) of an island in the tile
+and within 40 um at the top; ``make check-spares`` measures it on the routed layouts.
+
+A change after tape-out is made with the metal-only ECO stage. The change is a folder ``eco/NAME`` with the edit of the
+routed database (``eco.tcl``: new gates mapped onto the nearest free spares of their kind, pins disconnected and
+connected), any patch of the RTL and the bench, and a sign-off configuration named as a variant of its level (for
+example ``bfp_top-revision_0103``) with a ``[frozen]`` table on the base's routed layout. ``make eco-tile ECO=NAME`` or
+``make eco-top ECO=NAME`` applies the patches to a copy, synthesizes it, edits a copy of the routed database, routes
+only the touched nets with every other net held, splices their wiring back, writes DEF, GDS, netlist and SPEF under
+``build/eco/NAME/`` and proves the new netlist equal to the patched RTL; ``make eco-signoff ECO=NAME`` adds the whole
+sign-off of the configuration. The folders ``eco/inverter_pair`` and ``eco/revision_0103`` are the two trials of the
+stage.
+
 Rebuilding
 ----------
 

@@ -73,7 +73,8 @@ check-revision: check-netlist-top
 
 # four-state run of the RTL from all X through a reset of the minimum length
 # $(call xcheck,LEVEL,SOURCES)
-XCHECK_MODELS := macros/fakeram_256x64.sv macros/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv
+XCHECK_MODELS := macros/fakeram_256x64.sv macros/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
+	tb/models/TIEHIx1_ASAP7_75t_R.sv tb/models/TIELOx1_ASAP7_75t_R.sv
 xcheck = test -n "$(strip $(2))" || { echo "xcheck: no RTL sources of the $(1)"; exit 1; }; \
 	mkdir -p $(CHECKS)/xcheck_$(1) && printf '%s\n' $(2) $(XCHECK_MODELS) scripts/xcheck_$(1)_tb.sv > $(CHECKS)/xcheck_$(1)/files.f && \
 	status=0 && { $(call simulate,$(CHECKS)/xcheck_$(1)/files.f,xcheck_$(1)_tb,1) > $(CHECKS)/xcheck_$(1)/simulation.log 2>&1 \
@@ -162,3 +163,16 @@ cell-counts: check-netlist-top
 	python3 scripts/cell_breakdown.py --netlist $(CHECKS)/bfp_top/bfp_top.v --liberty-dir $(CELL_LIBERTY) \
 		> $(CHECKS)/cells/bfp_top_final_units.rpt
 	cat $(CHECKS)/cells/counts.rpt $(CHECKS)/cells/bfp_top_synth_units.rpt $(CHECKS)/cells/bfp_top_final_units.rpt
+
+# hold slack of the tile's endpoints at the repairing stage (4_cts) against sign-off's netlist and parasitics at FF
+hold-margin: check-netlist-tile
+	mkdir -p $(CHECKS)/hold
+	$(call layout_script,bfp_tile,$(TILE_WORK),scripts/endpoint_slack.tcl) REPORT_STAGE=4_cts \
+		SLACK_OUT=$(abspath $(CHECKS)/hold/stage.rpt) > $(CHECKS)/hold/stage.log 2>&1 || { tail -20 $(CHECKS)/hold/stage.log; exit 1; }
+	FLAT_MODE=func FLAT_CORNER=FF FLAT_LEVEL=tile FLAT_REPORT=$(CHECKS)/hold/signoff_session.rpt \
+		FLAT_HOLD_ENDPOINTS=$(CHECKS)/hold/signoff.rpt \
+		FLAT_TILE_NETLIST=$(CHECKS)/bfp_tile/bfp_tile.v FLAT_TILE_SPEF=$(SIGNOFF_OUT)/bfp_tile/parasitics/FF.spef \
+		$(call timing_run,scripts/flat_timing.tcl,$(CHECKS)/hold/signoff.log) || true
+	test -s $(CHECKS)/hold/signoff.rpt || { tail -5 $(CHECKS)/hold/signoff.log; exit 1; }
+	python3 scripts/hold_margin.py --stage $(CHECKS)/hold/stage.rpt --signoff $(CHECKS)/hold/signoff.rpt \
+		--margin-ps $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/bfp_tile/config.mk) | tee $(CHECKS)/hold/margin.rpt

@@ -287,6 +287,12 @@ foreach clock [all_clocks] {
     if {$skew > [dict get $limits skew_ps]} { lappend misses [format "%s skew %.1f ps above %.0f ps" $name $skew [dict get $limits skew_ps]] }
 }
 
+# FLAT_HOLD_ENDPOINTS: the hold slack of every endpoint, for a comparison with the repairing stage
+set endpoints_file [setting FLAT_HOLD_ENDPOINTS]
+if {$endpoints_file ne ""} {
+    report_checks -path_delay min -format end -group_path_count 1000000 -endpoint_path_count 1 -digits 2 > $endpoints_file
+}
+
 # report
 foreach miss $misses {
     note "MISS $miss"
