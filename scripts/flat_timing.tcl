@@ -288,8 +288,8 @@ foreach clock [all_clocks] {
 }
 
 # FLAT_HOLD_ENDPOINTS: the hold slack of every endpoint, for a comparison with the repairing stage
-set endpoints_file [setting FLAT_HOLD_ENDPOINTS]
-if {$endpoints_file ne ""} {
+if {[info exists ::env(FLAT_HOLD_ENDPOINTS)] && $::env(FLAT_HOLD_ENDPOINTS) ne ""} {
+    set endpoints_file $::env(FLAT_HOLD_ENDPOINTS)
     report_checks -path_delay min -format end -group_path_count 1000000 -endpoint_path_count 1 -digits 2 > $endpoints_file
 }
 
