@@ -79,3 +79,9 @@ signoff_tile_07,bfp_tile,sign-off,31.1,0.0,1.1,0,0,3824.5,9a53595,make release f
 signoff_top_06,bfp_top,sign-off,27.5,0.0,4.5,0,0,8156.0,9a53595,make release from a fresh clone; DEF identical to top_13; SIGNOFF PASS (31 checks); survivors 16 and 92
 release_tile_02,bfp_tile,release,31.1,0.0,1.1,0,0,3824.5,9a53595,signoff run --release in the fresh clone; SIGNOFF PASS (30 checks)
 release_top_02,bfp_top,release,27.5,0.0,4.5,0,0,8156.0,9a53595,signoff run --release in the fresh clone; SIGNOFF PASS (31 checks)
+eco_01,bfp_tile,eco,31.1,0.0,5.6,0,0,3967.0,,inverter pair into input_queue.g_entry[1].entry_data[126] from spares of island 027; 4 nets rerouted; signoff 29 checks pass and record fails (no row for the variant yet)
+tile_19,bfp_tile,final,21.7,0.0,5.9,0,0,3967.0,edbd256,flow of release 1.2: 40 spare islands (680 cells) after global placement; 24207 cells and 452 hold buffers
+signoff_tile_08,bfp_tile,sign-off,31.1,0.0,5.6,0,0,3967.0,fea9d0c,main build of release 1.2 with --record; SIGNOFF PASS (29 checks)
+top_14,bfp_top,global route,,,,1,,,fea9d0c,flow of release 1.2: 90 spare islands and the revision pairs; M4 reserve 0.12; one M2 edge one track over the reserve with free tracks
+top_14,bfp_top,final,17.8,0.0,4.3,1,0,8453.5,fea9d0c,detailed route with no violation; 51504 own cells and 3653 hold buffers
+signoff_top_07,bfp_top,sign-off,32.8,0.0,3.0,1,0,8453.5,fea9d0c,main build of release 1.2 with --record; 29 checks pass; levels fails (tile stream rewritten after the tile's run)

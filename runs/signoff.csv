@@ -1,28 +1,41 @@
 name,figure,value
 bfp_tile,bench_tile_tuples_per_cycle,1
-bfp_tile,cell_area_um2,3824.54
+bfp_tile,cell_area_um2,3967.01
 bfp_tile,core_area_um2,20148
 bfp_tile,die_area_um2,20773
 bfp_tile,excepted_endpoints,0
 bfp_tile,exceptions,1
-bfp_tile,hold_slack_ns,0.001058
+bfp_tile,hold_slack_ns,0.005619
 bfp_tile,period_ns,1
-bfp_tile,power_mw,63.9563
-bfp_tile,setup_slack_ns,0.031106
+bfp_tile,power_mw,64.3176
+bfp_tile,setup_slack_ns,0.03114
 bfp_tile,synth_cells,16212
 bfp_tile,timed_endpoints,21750
-bfp_tile,wire_length_um,187076
+bfp_tile,wire_length_um,180280
+bfp_tile-inverter_pair,bench_tile_tuples_per_cycle,1
+bfp_tile-inverter_pair,cell_area_um2,3967.01
+bfp_tile-inverter_pair,core_area_um2,20148
+bfp_tile-inverter_pair,die_area_um2,20773
+bfp_tile-inverter_pair,excepted_endpoints,0
+bfp_tile-inverter_pair,exceptions,1
+bfp_tile-inverter_pair,hold_slack_ns,0.005619
+bfp_tile-inverter_pair,period_ns,1
+bfp_tile-inverter_pair,power_mw,64.3176
+bfp_tile-inverter_pair,setup_slack_ns,0.03114
+bfp_tile-inverter_pair,synth_cells,16212
+bfp_tile-inverter_pair,timed_endpoints,21750
+bfp_tile-inverter_pair,wire_length_um,180280
 bfp_top,bench_block_tuples_per_cycle,8
-bfp_top,cell_area_um2,8156.01
+bfp_top,cell_area_um2,8453.53
 bfp_top,core_area_um2,246633
 bfp_top,die_area_um2,248989
 bfp_top,excepted_endpoints,8
 bfp_top,exceptions,5
-bfp_top,hold_slack_ns,0.004496
+bfp_top,hold_slack_ns,0.003033
 bfp_top,max_delays_ns,12.111
 bfp_top,period_ns,1
-bfp_top,power_mw,544.744
-bfp_top,setup_slack_ns,0.02747
-bfp_top,synth_cells,20605
+bfp_top,power_mw,34.3705
+bfp_top,setup_slack_ns,0.032809
+bfp_top,synth_cells,20644
 bfp_top,timed_endpoints,34742
-bfp_top,wire_length_um,1.10793e+06
+bfp_top,wire_length_um,1.11854e+06

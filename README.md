@@ -14,6 +14,75 @@ of four around the central spine on a die of 552.20 x 450.90 um, the row streams
 output leaving on the east, the clocks entering at the north edge and the scan ports on the south. The routed tile of
 the same run is in `runs/pictures/bfp_tile.png`.
 
+## Release 1.2 (in progress)
+
+Release 1.2 makes the block ready for a change in metal only. It is not declared, and release 1.1 stays the
+released state. On the main build the tile gives SIGNOFF PASS (run signoff_tile_08). The top's whole run
+(signoff_top_07) passed 29 checks and failed `levels` alone: the tile's stream was written again after the tile's
+run (the flow's stream step ran a second time and the file's bytes changed, though its DEF did not), so no tile run
+had judged that GDS. `make release` was not run from a clean checkout, and the top's spare islands miss their reach
+at the clock entry buffers (below). What the main branch adds against release 1.1:
+
+- A revision field in status word 6, bits [15:0] (major, minor), 0x0102 in this release, set in
+  `rtl/bfp_revision_pkg.sv`, which only the top reads, so that the tile's sources stay those of release 1.1. Each bit
+  comes from its own pair of tie cells, one of each polarity, side by side, with only one read; both cells and the
+  bit's net are dont_touch from synthesis on. The top bench checks the field on every status beat, and
+  `make check-revision` checks on the final netlist that each revision net runs from its pair to the output register.
+- Islands of spare cells in both levels' base layers, placed FIXED after global placement: 40 in the tile and 90 at
+  the top, each of 17 cells (inverters and buffers of two sizes, NAND2, NOR2, XOR2, AOI22, OAI22, two scan flip-flops
+  on `core_clk`'s tree and on no chain, and a tie of each polarity), inputs tied low, outputs open. Every placed cell
+  lies within 25 um of an island in the tile and within 40 um at the top (`make check-spares`).
+- A scripted metal-only ECO stage (`make eco-tile`, `make eco-top`, `make eco-signoff`, each with `ECO=NAME`), and two
+  trial ECOs that rehearse it (section ECO trials).
+- The tile's cell-area goal rises by its spare cells from 3,850 to 3,980 um2; the top's global route keeps a reserve of
+  0.12 on M4 (0.15 before) and lets one M2 edge go one track over the reserve (run record top_14).
+
+| Figure (sign-off unless named) | Goal | Tile 1.1 | Tile 1.2 | Top 1.1 | Top 1.2 |
+|---|---|---|---|---|---|
+| Final cells (`placed_cells`), the top's own | tile <= 26,000, top <= 55,000 | 21,764 | 24,207 | 49,555 | 51,504 |
+| Spare cells (islands) | 1% to 2.5% of cell area | | 680 (40) | | 1,530 (90) |
+| Spare cell area and share | | | 83.4 um2, 2.10% | | 187.6 um2, 2.22% |
+| Worst distance of a cell to an island | tile <= 25 um, top <= 40 um | | 19.0 um | | 168.1 um, missed (20 cells) |
+| Hold buffers (`make cell-counts`) | tile <= 1,200, top <= 4,000 | 483 | 452 | 3,583 | 3,653 |
+| Cell area (`cell_area_um2`) | tile <= 3,980, top <= 8,500 um2 | 3,824.5 um2 | 3,967.0 um2 | 8,156.0 um2 | 8,453.5 um2 |
+| Die (`die_area_um2`) | tile <= 21,310, top <= 253,860 um2 | 20,773 um2 | 20,773 um2 | 248,989 um2 | 248,989 um2 |
+| Power at the workload (`power_mw`) | | 63.96 mW | 64.32 mW | 544.7 mW | 34.4 mW, tiles not counted |
+| Worst setup at SS, aged | slack >= 0 | +31.1 ps | +31.1 ps | +27.5 ps | +32.8 ps |
+| Worst hold at FF | slack >= 0 | +1.1 ps | +5.6 ps | +4.5 ps | 3,653_SLACK |
+| Revision in status word 6 | | none | 0x0102 | | |
+
+Every placed cell of the tile lies within 19.0 um of an island. At the top, 20 cells lie beyond 40 um, the worst the
+`fabric_clk` entry buffer on the north edge at 168.1 um: the clock entry and trunk buffers are placed by the tree
+step, after the islands, in parts of the die where global placement had put no cell. The power of the top's run
+(34.4 mW) leaves the tiles out, since its `levels` check found no tile run for the tile's stream; release 1.1's
+544.7 mW counted them at 64 mW each.
+
+The project's own checks on the 1.2 layouts all pass but the top's island reach: scan shift through every chain (4 of
+4 and 38 of 38, the spare flip-flops on none), the four-state reset check of both levels with the revision, flat
+timing (func SS setup +22.67 ps and hold +16.94 ps, FF +284.33 and +4.25 ps, aging on every cell: tile +13.81 ps, top
+with the tile's view +28.53 ps, flat +13.81 ps; skew through both levels core 77.7 ps, fabric 66.6 ps), SLVT share
+0%, channels, the revision nets of all 16 bits and the tile's islands.
+
+The tile's hold repair keeps 8 ps in hand. Measured again endpoint by endpoint on the 1.2 tile (`make hold-margin`),
+sign-off's hold slack at FF, on its own extracted parasitics, comes out at most 6.7 ps below the repairing stage's
+(at `g_bank[0].bank.ram.ram/addr_in[3]`, +12.4 ps at the stage and +5.7 ps at sign-off) over the 173 endpoints within
+13 ps at the stage, against 4.2 ps in release 1.0 and 5.9 ps on the first tile with delay cells.
+
+### ECO trials
+
+The folder `eco/` holds two trial ECOs that rehearse the metal-only ECO stage on the 1.2 layouts. They are not part
+of a release: `make signoff` and `make release` run neither. `make eco-tile ECO=inverter_pair` and
+`make eco-top ECO=revision_0103` build them under `build/eco/NAME/` from the level's routed layout, with a report of
+the nets touched, the wire added by layer, the worst slack before and after and the equivalence of the new netlist
+with the patched RTL; `make eco-signoff ECO=NAME` then runs the whole sign-off of the ECO's own configuration
+(`eco/NAME/signoff.toml`, a variant of its level with a `[frozen]` table on the base's routed layout and goals of no
+cell added or moved).
+
+| Trial | Change | Nets rerouted | Slack before and after | Sign-off |
+|---|---|---|---|---|
+| `inverter_pair` (tile) | two spare inverters of island 027 in series into the data input of `input_queue.g_entry[1].entry_data[126]`, RTL unchanged | 4 | setup +21.7 / +21.7 ps, hold +5.9 / +5.9 ps (flow's SPEF) | SIGNOFF PASS, 29 checks (run eco_01) |
+| `revision_0103` (top) | revision 0x0103: bit 0's readers moved from its tie-low to its tie-high, with the RTL and bench patches | ECO_TOP_NETS | setup +17.8 / +17.8 ps, hold +4.3 / +4.3 ps (flow's SPEF) | ECO_TOP_VERDICT (run eco_02) |
+
 ## Release 1.1
 
 Release 1.1 is commit 9a53595. It takes out the buffers that the layouts of release 1.0 carried beyond what their
@@ -64,6 +133,10 @@ What changed against release 1.0, each at its cause (run records buffers_01, til
 Block of eight tiles and the top: 293,648 final cells in release 1.0, 223,667 in release 1.1 (goal at most 263,000).
 The tile's power is that of its SRAM macros but for 5.7 mW, so the cells taken out change it little; the larger
 scan flip-flops that replace the buffers behind them add 0.3 mW of flip-flop power (run record tile_18).
+
+Release 1.1 stays buildable from its commit, 9a53595: `git worktree add ../bfp-1.1 9a53595`, and in that folder
+`make release` rebuilds its layouts (MD5 889e8cd3 and 84c5b2b1), its sign-off and its hand-off views; its
+configurations and limits are those of today's lock.
 
 Release 1.0 stays buildable from its commit, c79b8c8: `git worktree add ../bfp-1.0 c79b8c8`, and in that folder
 `make views` rebuilds its layouts byte for byte (MD5 3e73e0a6 and 960363f5) with all its hand-off views. Its whole
