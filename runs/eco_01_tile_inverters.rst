@@ -46,4 +46,7 @@ What failed on the way:
 - The first ``[frozen]`` table listed the routing layers under ``layers``, which holds them unchanged rather than
   setting them free. Without ``layers``, ``base_layers`` holds the cells and only wires and vias may change.
 - The variant had no row in ``runs/signoff.csv``, so the record check failed. A second whole run with ``--record``
-  writes the row (out folder ``build/signoff/eco_inverter_pair_record``).
+  (``signoff run eco/inverter_pair/signoff.toml --record --out build/signoff/eco_inverter_pair``) wrote the
+  variant's rows and left the tile's alone::
+
+      SIGNOFF PASS bfp_tile-inverter_pair: 29 passed; not applicable: antenna, rebuilt, levels, faults, record

@@ -80,6 +80,7 @@ signoff_top_06,bfp_top,sign-off,27.5,0.0,4.5,0,0,8156.0,9a53595,make release fro
 release_tile_02,bfp_tile,release,31.1,0.0,1.1,0,0,3824.5,9a53595,signoff run --release in the fresh clone; SIGNOFF PASS (30 checks)
 release_top_02,bfp_top,release,27.5,0.0,4.5,0,0,8156.0,9a53595,signoff run --release in the fresh clone; SIGNOFF PASS (31 checks)
 eco_01,bfp_tile,eco,31.1,0.0,5.6,0,0,3967.0,,inverter pair into input_queue.g_entry[1].entry_data[126] from spares of island 027; 4 nets rerouted; signoff 29 checks pass and record fails (no row for the variant yet)
+eco_01,bfp_tile,eco,31.1,0.0,5.6,0,0,3967.0,dc7fcfc,second whole run with --record; SIGNOFF PASS (29 checks)
 tile_19,bfp_tile,final,21.7,0.0,5.9,0,0,3967.0,edbd256,flow of release 1.2: 40 spare islands (680 cells) after global placement; 24207 cells and 452 hold buffers
 signoff_tile_08,bfp_tile,sign-off,31.1,0.0,5.6,0,0,3967.0,fea9d0c,main build of release 1.2 with --record; SIGNOFF PASS (29 checks)
 top_14,bfp_top,global route,,,,1,,,fea9d0c,flow of release 1.2: 90 spare islands and the revision pairs; M4 reserve 0.12; one M2 edge one track over the reserve with free tracks
