@@ -20,7 +20,8 @@ Release 1.2 makes the block ready for a change in metal only. It is not declared
 released state. On the main build the tile gives SIGNOFF PASS (run signoff_tile_08). The top's whole run
 (signoff_top_07) passed 29 checks and failed `levels` alone: the tile's stream was written again after the tile's
 run (the flow's stream step ran a second time and the file's bytes changed, though its DEF did not), so no tile run
-had judged that GDS. `make release` was not run from a clean checkout, and the top's spare islands miss their reach
+had judged that GDS. A second whole tile run on that stream gave SIGNOFF PASS (30 checks, signoff_tile_09), and the
+top's `levels` check alone then passed, but the top's whole run was not repeated. `make release` was not run from a clean checkout, and the top's spare islands miss their reach
 at the clock entry buffers (below). What the main branch adds against release 1.1:
 
 - A revision field in status word 6, bits [15:0] (major, minor), 0x0102 in this release, set in
