@@ -62,9 +62,10 @@ The tile's whole run (signoff_tile_08, with ``--record``) gave SIGNOFF PASS, 29 
     SIGNOFF FAIL bfp_top (not signed off): 29 passed; failed: levels; not applicable: frozen, antenna, rebuilt, record
 
 The tile's stream had been written again by a later make call after the tile's run began (its DEF is unchanged, MD5
-cba94303); without a tile run on that stream, the top's power also leaves the tiles out. A whole tile run on the new
-stream was started after it; a whole top run after that clears the item, which stands in ``signoff/pending`` until
-then.
+cba94303); without a tile run on that stream, the top's power also leaves the tiles out. A second whole tile run on
+the new stream gave SIGNOFF PASS with 30 checks (signoff_tile_09, the record check now compared), and the top's
+``levels`` check alone then passed (``signoff run signoff/bfp_top.toml --only levels``). The top's whole run was not
+repeated, so the top is not signed off on these layouts.
 
 Hold margin
 -----------
