@@ -1,0 +1,39 @@
+ECO run 02: revision 0x0103 at the top in metal only
+=====================================================
+
+The second trial of the metal-only ECO stage (``make eco-top ECO=revision_0103``) on the routed 1.2 top. The RTL
+patch sets the revision to 0x0103 in ``rtl/bfp_revision_pkg.sv``, and the bench patch sets the top bench's expected
+revision and the model's to the same value. In the layout, bit 0's two readers (pins A2 and A3 of the AO32 in front
+of the output register ``u_output.line_data_n[384]``) move from the net of the pair's tie-low cell to the net of the
+tie-high cell beside it. Both nets keep their tie; the tie-low's net loses its wire, and the tie-high's net is routed
+to the readers in the scratch session, with every other net of the top held as special wiring.
+
+=============================  ======================================================================
+Item                           Result
+=============================  ======================================================================
+Nets changed                   2: ``u_output.u_revision.g_bit[0].pair.high`` routed to the readers,
+                               ``u_output.u_revision.g_bit[0].pair.low`` left with its tie alone
+Wire added                     M2 0.486 um on the tie-high's net
+Equivalence with the RTL       proved against the patched RTL (revision 0x0103), the tile as a black box
+=============================  ======================================================================
+
+==========================================  ==========  ==========
+Slack, from the flow's extracted SPEF       Before      After
+==========================================  ==========  ==========
+Worst setup at SS                           +17.8 ps    +17.8 ps
+Worst hold at FF                            +4.3 ps     +4.3 ps
+==========================================  ==========  ==========
+
+The first build of the trial stopped in equivalence checking: the tile's slow view was named by a path under the
+build folder's link, which the prover could not read (``UNCHECKABLE-SETUP``). The stage now names it by its real path.
+
+The whole sign-off of the configuration (``signoff run eco/revision_0103/signoff.toml --record --out
+build/signoff/eco_revision_0103``) had not ended when this record was written, beside the top's own whole run and the
+project's checks on a loaded machine. Its checks so far::
+
+    PASS  lock, size, structure, crossings, design, placement, parasitics, electrical, slack, corners
+    PASS  frozen       4 of 4 items passed, 305 s
+    PASS  equiv        6 of 6 items passed, 318 s
+    PASS  rtl          6 of 6 items passed, 318 s
+
+The trial has no SIGNOFF PASS yet, and the variant has no rows in ``runs/signoff.csv``.
