@@ -269,3 +269,7 @@ outside the repository.
    * - ``ir_sum.py``
      - Reports of 4.0 and 9.0 mV: 13.0 mV in sum. A sign-off report in which ``ir`` did not run, and a missing
        report, were listed as misses with no sum.
+   * - ``hold_margin.py`` (``make hold-margin``)
+     - The sign-off endpoint report of the 1.2 tile with ``g_bank[0].bank.ram.ram/addr_in[3]`` set to -3.0 ps:
+       sign-off 15.4 ps below the repairing stage against the margin of 8 ps, ``MISS hold_margin``, status 1. On the
+       clean report the largest difference is 6.7 ps over the 173 endpoints within 13 ps at the stage.
