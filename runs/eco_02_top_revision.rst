@@ -28,12 +28,13 @@ The first build of the trial stopped in equivalence checking: the tile's slow vi
 build folder's link, which the prover could not read (``UNCHECKABLE-SETUP``). The stage now names it by its real path.
 
 The whole sign-off of the configuration (``signoff run eco/revision_0103/signoff.toml --record --out
-build/signoff/eco_revision_0103``) had not ended when this record was written, beside the top's own whole run and the
-project's checks on a loaded machine. Its checks so far::
+build/signoff/eco_revision_0103``) did not end: it ran beside the top's own whole run and seven flat-timing sessions,
+and the kernel's out-of-memory killer ended it after these checks had passed::
 
     PASS  lock, size, structure, crossings, design, placement, parasitics, electrical, slack, corners
     PASS  frozen       4 of 4 items passed, 305 s
     PASS  equiv        6 of 6 items passed, 318 s
     PASS  rtl          6 of 6 items passed, 318 s
 
-The trial has no SIGNOFF PASS yet, and the variant has no rows in ``runs/signoff.csv``.
+The trial has no SIGNOFF PASS yet, and the variant has no rows in ``runs/signoff.csv``. The next step is the same
+whole run alone on the machine (about 30 minutes).

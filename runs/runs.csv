@@ -87,4 +87,4 @@ top_14,bfp_top,global route,,,,1,,,fea9d0c,flow of release 1.2: 90 spare islands
 top_14,bfp_top,final,17.8,0.0,4.3,1,0,8453.5,fea9d0c,detailed route with no violation; 51504 own cells and 3653 hold buffers
 signoff_top_07,bfp_top,sign-off,32.8,0.0,3.0,1,0,8453.5,fea9d0c,main build of release 1.2 with --record; 29 checks pass; levels fails (tile stream rewritten after the tile's run)
 signoff_tile_09,bfp_tile,sign-off,31.1,0.0,5.6,0,0,3967.0,9939325,whole run on the tile stream as the top reads it; SIGNOFF PASS (30 checks); the top's levels check alone then passes
-eco_02,bfp_top,eco,17.8,0.0,4.3,,0,,2c176ae,revision 0x0103 in metal only: 2 nets changed (M2 +0.486 um); equivalence proved; whole sign-off not finished (17 checks passed, frozen 4 of 4)
+eco_02,bfp_top,eco,17.8,0.0,4.3,,0,,2c176ae,revision 0x0103 in metal only: 2 nets changed (M2 +0.486 um); equivalence proved; whole sign-off ended by the out-of-memory killer after 17 checks had passed (frozen 4 of 4)

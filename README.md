@@ -82,7 +82,7 @@ cell added or moved).
 | Trial | Change | Nets rerouted | Slack before and after | Sign-off |
 |---|---|---|---|---|
 | `inverter_pair` (tile) | two spare inverters of island 027 in series into the data input of `input_queue.g_entry[1].entry_data[126]`, RTL unchanged | 4 | setup +21.7 / +21.7 ps, hold +5.9 / +5.9 ps (flow's SPEF) | SIGNOFF PASS, 29 checks (run eco_01) |
-| `revision_0103` (top) | revision 0x0103: bit 0's readers moved from its tie-low to its tie-high, with the RTL and bench patches | 2 | setup +17.8 / +17.8 ps, hold +4.3 / +4.3 ps (flow's SPEF) | not finished: its whole run had passed 17 checks, frozen (4 of 4), equiv, rtl and slack among them, when this was written (run eco_02) |
+| `revision_0103` (top) | revision 0x0103: bit 0's readers moved from its tie-low to its tie-high, with the RTL and bench patches | 2 | setup +17.8 / +17.8 ps, hold +4.3 / +4.3 ps (flow's SPEF) | not signed off: its whole run passed 17 checks, frozen (4 of 4), equiv, rtl and slack among them, and was then ended by the out-of-memory killer beside other runs (run eco_02) |
 
 ## Release 1.1
 
