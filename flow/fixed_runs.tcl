@@ -67,15 +67,21 @@ proc fixed_place_run {insts x y} {
         set dy [expr {abs($row_y + $height / 2 - $y)}]
         if {$best ne "" && $dy >= [lindex $best 0]} continue
         if {$row_x1 - $row_x0 < $width} continue
-        set start [expr {$x - $width / 2}]
-        set start [expr {$row_x0 + (($start - $row_x0) / $site) * $site}]
+        set wanted [expr {$x - $width / 2}]
+        set start [expr {$row_x0 + (($wanted - $row_x0) / $site) * $site}]
         set start [expr {min(max($start, $row_x0), $row_x1 - $width)}]
         set start [expr {$row_x0 + (($start - $row_x0) / $site) * $site}]
         for {set step 0} {$step < 2000} {incr step} {
             set offset [expr {(($step + 1) / 2) * $site * ($step % 2 ? 1 : -1)}]
             set left [expr {$start + $offset}]
             if {$left < $row_x0 || $left + $width > $row_x1} continue
-            set cost [expr {$dy + abs($offset)}]
+            # from the point itself, not from the row's end where a row segment stops short of it; with
+            # FIXED_RUNS_FROM_ROW_END set, from that end, as in the first layouts of release 1.2
+            if {[info exists ::env(FIXED_RUNS_FROM_ROW_END)]} {
+                set cost [expr {$dy + abs($offset)}]
+            } else {
+                set cost [expr {$dy + abs($left - $wanted)}]
+            }
             if {$best ne "" && $cost >= [lindex $best 0]} break
             if {[fixed_is_free $left $row_y [expr {$left + $width}] [expr {$row_y + $height}]]} {
                 set best [list $cost $left $row_y $orient]

@@ -3,8 +3,14 @@
 # diamond lattice where cells are in reach, each on the free sites nearest its point, and more are added until every
 # cell lies within SPARE_REACH of one. SPARE_REACH is kept below the level's limit, since repair and
 # legalization still move cells after this step.
+# Places that the caller lists in ::spare_targets (x y in database units) count as cells too: there the
+# level's later steps put cells where global placement put none.
+# A second pass (::spare_second set to 1 by the caller, after the repair that follows global placement and
+# before legalization) keeps the islands there are and adds islands where the repair's buffers, the port
+# buffers and the caller's places are out of reach; its flip-flops still join the tree that is built later.
 source [file join [file dirname [info script]] fixed_runs.tcl]
 
+if {![info exists ::spare_second]} { set ::spare_second 0 }
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -23,13 +29,29 @@ if {$::clock_net eq "NULL"} { error "spare_cells.tcl: no net on $::env(SPARE_CLO
 set cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$inst isFixed] || [$master getType] ne "CORE"} continue
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    if {$::spare_second} {
+        # every cell with a signal pin but the spares, fixed ones too
+        if {[string match spare_* [$inst getName]]} continue
+        set signal 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} { set signal 1; break }
+        }
+        if {!$signal} continue
+    } elseif {[$inst isFixed]} {
+        continue
+    }
     set box [$inst getBBox]
     lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 puts "spare_cells: [llength $cells] placed cells"
 
 fixed_start
+# places where the level knows that cells come later, given by the caller, count as cells too
+if {[info exists ::spare_targets]} {
+    foreach target $::spare_targets { lappend cells $target }
+    puts "spare_cells: [llength $::spare_targets] places of later cells"
+}
 set ::islands {}
 
 proc nearest_island {x y} {
@@ -68,40 +90,96 @@ proc add_island {x y} {
         lappend insts $inst
     }
     $low setDoNotTouch 1
-    lassign [fixed_place_run $insts $x $y] left bottom
+    # in SPARE_ROWS runs of about equal width, one above the other where the sites are free, so that an
+    # island fits between the taps of a narrow margin or channel
+    set rows [expr {[info exists ::env(SPARE_ROWS)] ? $::env(SPARE_ROWS) : 1}]
+    set total 0
+    foreach inst $insts { incr total [[$inst getMaster] getWidth] }
+    set runs {}
+    set run {}
     set width 0
-    foreach inst $insts { incr width [[$inst getMaster] getWidth] }
-    lappend ::islands [list [expr {$left + $width / 2}] [expr {$bottom + [[[lindex $insts 0] getMaster] getHeight] / 2}]]
+    foreach inst $insts {
+        lappend run $inst
+        incr width [[$inst getMaster] getWidth]
+        if {$width * $rows >= $total * ([llength $runs] + 1) && [llength $runs] < $rows - 1} {
+            lappend runs $run
+            set run {}
+        }
+    }
+    if {[llength $run]} { lappend runs $run }
+    set x0 ""
+    foreach run $runs {
+        lassign [fixed_place_run $run $x $y] left bottom
+        set run_width 0
+        foreach inst $run { incr run_width [[$inst getMaster] getWidth] }
+        set top [expr {$bottom + [[[lindex $run 0] getMaster] getHeight]}]
+        if {$x0 eq ""} {
+            lassign [list $left $bottom [expr {$left + $run_width}] $top] x0 y0 x1 y1
+        } else {
+            set x0 [expr {min($x0, $left)}]
+            set y0 [expr {min($y0, $bottom)}]
+            set x1 [expr {max($x1, $left + $run_width)}]
+            set y1 [expr {max($y1, $top)}]
+        }
+    }
+    lappend ::islands [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
 }
 
-# lattice points with cells in reach
-set core [$block getCoreArea]
-set pitch [expr {2 * $reach}]
-set points {}
-for {set y [$core yMin]} {$y <= [$core yMax] + $reach} {incr y $reach} {
-    set shift [expr {(($y - [$core yMin]) / $reach) % 2 ? $reach : 0}]
-    for {set x [expr {[$core xMin] + $shift}]} {$x <= [$core xMax] + $reach} {incr x $pitch} {
-        lappend points [list $x $y]
+if {$::spare_second} {
+    # the islands of the first pass, each at the middle of its box
+    set members [dict create]
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} { dict lappend members $number $inst }
     }
-}
-set chosen {}
-foreach cell $cells {
-    lassign $cell x y
-    set best ""
-    set best_distance 1e18
-    foreach point $points {
-        lassign $point px py
-        set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$distance < $best_distance} { set best_distance $distance; set best $point }
+    foreach number [lsort -integer [lmap key [dict keys $members] { scan $key %d }]] {
+        set key [format %03d $number]
+        if {$number != [llength $::islands]} { error "spare_cells.tcl: island $key out of sequence" }
+        set x0 ""
+        foreach inst [dict get $members $key] {
+            set box [$inst getBBox]
+            if {$x0 eq ""} {
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            } else {
+                set x0 [expr {min($x0, [$box xMin])}]
+                set y0 [expr {min($y0, [$box yMin])}]
+                set x1 [expr {max($x1, [$box xMax])}]
+                set y1 [expr {max($y1, [$box yMax])}]
+            }
+        }
+        lappend ::islands [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
     }
-    if {![dict exists $chosen $best] || $best_distance < [lindex [dict get $chosen $best] 0]} {
-        dict set chosen $best [list $best_distance $x $y]
+    puts "spare_cells: second pass, [llength $::islands] islands kept"
+} else {
+    # lattice points with cells in reach
+    set core [$block getCoreArea]
+    set pitch [expr {2 * $reach}]
+    set points {}
+    for {set y [$core yMin]} {$y <= [$core yMax] + $reach} {incr y $reach} {
+        set shift [expr {(($y - [$core yMin]) / $reach) % 2 ? $reach : 0}]
+        for {set x [expr {[$core xMin] + $shift}]} {$x <= [$core xMax] + $reach} {incr x $pitch} {
+            lappend points [list $x $y]
+        }
     }
+    set chosen {}
+    foreach cell $cells {
+        lassign $cell x y
+        set best ""
+        set best_distance 1e18
+        foreach point $points {
+            lassign $point px py
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$distance < $best_distance} { set best_distance $distance; set best $point }
+        }
+        if {![dict exists $chosen $best] || $best_distance < [lindex [dict get $chosen $best] 0]} {
+            dict set chosen $best [list $best_distance $x $y]
+        }
+    }
+    dict for {point nearest} $chosen {
+        add_island {*}$point
+    }
+    puts "spare_cells: [llength $::islands] islands on the lattice"
 }
-dict for {point nearest} $chosen {
-    add_island {*}$point
-}
-puts "spare_cells: [llength $::islands] islands on the lattice"
+set kept [llength $::islands]
 
 # more islands where cells are still out of reach, the farthest first
 # SPARE_SHIFT, in percent of the reach, moves each such island toward the uncovered cells around it
@@ -157,7 +235,7 @@ while 1 {
         incr passed_over
     }
 }
-puts [format "spare_cells: %d islands, farthest placed cell %.1f um from one, %d cells out of rows passed over" \
-    [llength $::islands] [expr {double($worst) / $dbu}] $passed_over]
+puts [format "spare_cells: %d islands (%d added), farthest placed cell %.1f um from one, %d cells out of rows passed over" \
+    [llength $::islands] [expr {[llength $::islands] - $kept}] [expr {double($worst) / $dbu}] $passed_over]
 
 global_connect

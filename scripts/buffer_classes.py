@@ -261,8 +261,12 @@ def classify(netlist, first, logs):
         numbered.append((int(match.group(1)), name))
     numbered.sort()
     logged = logs[("5_1_grt", "setup repair")]
+    designed = logs[("5_1_grt", "slew/capacitance repair")]
     cut = len(numbered)
-    if logged and len(numbered) > 1:
+    if not designed:
+        # repair_design inserted nothing here, so every repeater of the stage is the setup repair's
+        cut = 0
+    elif logged and len(numbered) > 1:
         cut = max((numbered[i + 1][0] - numbered[i][0], i + 1) for i in range(len(numbered) - 1))[1]
     for index, (_, name) in enumerate(numbered):
         classes[name] = "slew/capacitance repair" if index < cut else "setup repair"
@@ -312,6 +316,9 @@ def report_classes(level, netlist, classes, stages, split, logs, stage_counts):
         out.append(f"5_1_grt: repair_design and setup repair told apart at the widest gap of the instance counter, "
                    f"{split['gap'][0]} to {split['gap'][1]}:")
         out.append(f"{split['repair_design']} below it, {split['setup repair']} above it")
+    elif split["setup repair"]:
+        out.append(f"5_1_grt: the log reports no repair_design buffers, so all {split['setup repair']} are the "
+                   f"setup repair's")
     else:
         out.append(f"5_1_grt: the log reports no setup buffers, so all {split['repair_design']} are repair_design's")
     figures["grt_split"] = split

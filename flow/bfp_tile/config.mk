@@ -53,6 +53,9 @@ export PLACE_DENSITY = 0.60
 # spare islands, every cell within 25 um of one at the end: 20 um here leaves room for legalization
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/spare_cells.tcl
 export SPARE_REACH = 20
+# The tile keeps the islands of its signed-off 1.2 layout, placed with the offset counted from the end of a
+# row segment that stops short of the island's point (flow/fixed_runs.tcl): every cell lies within 19 um.
+export FIXED_RUNS_FROM_ROW_END = 1
 export SPARE_CLOCK = core_clk
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

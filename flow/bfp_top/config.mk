@@ -51,10 +51,15 @@ export MIN_CLK_ROUTING_LAYER = M2
 export SCAN_CHAINS = core_clk 32 4 fabric_clk 36 2
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_chains.tcl
 export PLACE_DENSITY = 0.45
-# revision tie pairs and spare islands, every cell within 40 um of an island at the end
+# revision tie pairs and spare islands, every cell within 40 um of an island at the end; a second pass
+# of islands before legalization for the repair's and the ports' buffers and the clock trunks' root
+# (detail_place_start.tcl); each island in two rows, since a whole run does not fit between the taps of
+# the die's margins
 export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/global_place_finish.tcl
+export PRE_DETAIL_PLACE_TCL = $(DESIGN_DIR)/detail_place_start.tcl
 export SPARE_REACH = 35
 export SPARE_SHIFT = 70
+export SPARE_ROWS = 2
 export SPARE_CLOCK = core_clk
 export GLOBAL_PLACEMENT_ARGS = -routability_target_rc_metric 0.7
 export GPL_TIMING_DRIVEN = 1
@@ -91,6 +96,9 @@ export PORT_CLOCK_LEAD = fabric_clk 40
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl
+# slew and capacitance repaired again after the setup and hold repairs, 10% under the limits
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_finish.tcl
+export GRT_SLEW_MARGIN = 10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -verbose
 
 # final report

@@ -16,7 +16,8 @@ TOP_FLOW_FILES := flow/bfp_top/*.tcl flow/bfp_top/config.mk $(filter-out flow/vi
 	constraints/bfp_top.sdc $(TOP_LONGLIFE)
 # placement is redone only for the scripts of the stages up to it
 TOP_BACK_FILES := flow/bfp_top/clock_trunk.tcl flow/bfp_top/cts_prepare.tcl flow/bfp_top/cts_finish.tcl \
-	flow/bfp_top/tile_insertion.tcl flow/bfp_top/global_route.tcl flow/bfp_top/report_stage.tcl
+	flow/bfp_top/tile_insertion.tcl flow/bfp_top/global_route.tcl flow/bfp_top/global_route_finish.tcl \
+	flow/bfp_top/report_stage.tcl
 TOP_PLACE_FILES = $(filter-out $(TOP_BACK_FILES),$(wildcard flow/bfp_top/*.tcl)) flow/bfp_top/config.mk \
 	$(filter-out flow/views.tcl flow/scan_reorder.tcl,$(wildcard flow/*.tcl)) \
 	constraints/bfp_top.sdc $(TOP_LONGLIFE)
@@ -115,8 +116,8 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/cts.sha
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # global route with the trunks in, and the use of each layer along the spine
-# One M2 edge among the merge chain's control cells in the spine (351.1, 216.6 um) stays one track over the
-# 0.20 reserve in every global route of release 1.2, with free tracks left on it; detailed routing is let go
+# One M2 edge among the merge chain's control cells in the spine (near 351 um, 215 um) stays one track over
+# the 0.20 reserve in every global route of release 1.2, with free tracks left on it; detailed routing is let go
 # on with that one track, and its own check of no violation stands.
 TOP_GRT_OVERFLOW := 1
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
