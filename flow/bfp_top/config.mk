@@ -93,6 +93,8 @@ export POWER_RECOVERY = 100
 # (cts_prepare.tcl, cts_finish.tcl)
 export PORT_REGISTER_LEVELS = 3
 export PORT_CLOCK_LEAD = fabric_clk 40
+# a reset synchronizer's first stage is clocked within this many ps of its clock's port registers (cts_finish.tcl)
+export RESET_STAGE_AIM = 25
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl

@@ -198,6 +198,58 @@ dict for {clock names} $groups {
 dict for {clock names} $groups {
     align $clock $names tap_sinks tap_pin
 }
+
+# reset synchronizers' first stages against the port registers of their clock
+# Sign-off counts a register behind a reset pin among the port registers, which it holds within 50 ps of their
+# mean; the tree builder gives the first stage a short branch of its own, 58 to 64 ps ahead of that mean at SS
+# and TT in the first layouts with the second pass of spare islands. Delay cells ahead of its clock pin bring it
+# to within RESET_STAGE_AIM ps of the mean of the port taps' registers.
+proc reset_first_stages {port} {
+    set found {}
+    set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set cell [[$inst getMaster] getName]
+                if {[regexp {^(DFF|SDF)} $cell] && [[$iterm getMTerm] getName] eq "D"} {
+                    lappend found [$inst getName]
+                } elseif {[regexp {^(BUF|HB)} $cell]} {
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $found
+}
+foreach {port clock} {core_rst_n core_clk fabric_rst_n fabric_clk} {
+    set arrivals {}
+    foreach name [dict get $groups $clock] {
+        if {![string match *_port_registers* $name] || [string match *repeater* $name]} continue
+        foreach sink [tap_sinks $name] { lappend arrivals [lindex [arrival [lindex $sink 0] slow] 1] }
+    }
+    if {![llength $arrivals]} { error "cts_finish.tcl: no port registers on $clock" }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+    set stages [reset_first_stages $port]
+    if {![llength $stages]} { error "cts_finish.tcl: no register behind $port" }
+    foreach stage $stages {
+        set pin [sta::find_pin $stage/CLK]
+        set before [lindex [arrival $pin slow] 1]
+        set need [expr {$mean - $before}]
+        if {$need > $::env(RESET_STAGE_AIM)} {
+            if {$delay_step eq ""} { error "cts_finish.tcl: no delay step measured for $stage" }
+            delay_before [list $stage CLK] [expr {max(1, int(round($need / $delay_step)))}]
+            estimate_parasitics -placement
+        }
+        puts [format "cts_finish: %s at %.1f ps, then %.1f ps, port registers of %s at %.1f ps on average" \
+            $stage $before [lindex [arrival $pin slow] 1] $clock $mean]
+    }
+}
 detailed_placement
 
 # scan chains by clock leaf
