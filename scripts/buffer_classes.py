@@ -260,6 +260,16 @@ def classify(netlist, first, logs):
             fail(f"repeater {name} of 5_1_grt carries no instance number")
         numbered.append((int(match.group(1)), name))
     numbered.sort()
+    # The top repairs slew and capacitance once more after the hold repair (global_route_finish.tcl); the
+    # counter runs on through the hold buffers, so the repeaters numbered above the last hold buffer of the
+    # stage are that late repair_design's.
+    hold_numbers = [int(match.group(1)) for name, stage in stages.items()
+                    if stage == "5_1_grt" and classes.get(name) == "hold"
+                    for match in [re.search(r"(\d+)$", name)] if match]
+    late = [item for item in numbered if hold_numbers and item[0] > max(hold_numbers)]
+    for _, name in late:
+        classes[name] = "slew/capacitance repair"
+    numbered = [item for item in numbered if item not in late]
     logged = logs[("5_1_grt", "setup repair")]
     designed = logs[("5_1_grt", "slew/capacitance repair")]
     cut = len(numbered)
@@ -272,7 +282,7 @@ def classify(netlist, first, logs):
         classes[name] = "slew/capacitance repair" if index < cut else "setup repair"
     if abs(len(numbered) - cut - logged) > max(5, 0.05 * logged):
         fail(f"5_1_grt: {len(numbered) - cut} repeaters above the counter gap, the log reports {logged} setup buffers")
-    split = {"repair_design": cut, "setup repair": len(numbered) - cut,
+    split = {"repair_design": cut, "setup repair": len(numbered) - cut, "late repair_design": len(late),
              "gap": [numbered[cut - 1][0], numbered[cut][0]] if 0 < cut < len(numbered) else None}
     return classes, stages, split
 
@@ -311,7 +321,8 @@ def report_classes(level, netlist, classes, stages, split, logs, stage_counts):
     out.append("")
     out.append("3_3_gp: port buffering, then the repair_design passes of timing-driven global placement;")
     out.append("3_4_rsz: repair_design; 4_1_cts: clock tree, setup repair, hold repair; 5_1_grt: repair_design,")
-    out.append("setup repair, hold repair on the global routes.")
+    out.append("setup repair, hold repair on the global routes. The top's second pass of spare islands, before")
+    out.append("legalization, first appears in 4_1_cts, since no stage database lies between 3_4_rsz and it.")
     if split["gap"]:
         out.append(f"5_1_grt: repair_design and setup repair told apart at the widest gap of the instance counter, "
                    f"{split['gap'][0]} to {split['gap'][1]}:")
@@ -321,6 +332,9 @@ def report_classes(level, netlist, classes, stages, split, logs, stage_counts):
                    f"setup repair's")
     else:
         out.append(f"5_1_grt: the log reports no setup buffers, so all {split['repair_design']} are repair_design's")
+    if split["late repair_design"]:
+        out.append(f"5_1_grt: {split['late repair_design']} repeaters numbered above the stage's last hold buffer are "
+                   f"the late repair_design's, after the hold repair")
     figures["grt_split"] = split
     out.append("")
 
