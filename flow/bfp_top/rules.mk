@@ -116,10 +116,9 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_WORK)/cts.sha
 top-cts: $(TOP_RESULTS)/4_cts.odb
 
 # global route with the trunks in, and the use of each layer along the spine
-# One M2 edge among the merge chain's control cells in the spine (near 351 um, 215 um) stays one track over
-# the 0.20 reserve in every global route of release 1.2, with free tracks left on it; detailed routing is let go
-# on with that one track, and its own check of no violation stands.
-TOP_GRT_OVERFLOW := 1
+# No edge may overflow. (Earlier layouts of release 1.2 let one M2 edge in the spine, near 351 um and 215 um, go
+# one track over the 0.20 reserve; the layout with the reset synchronizers aligned has none.)
+TOP_GRT_OVERFLOW := 0
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
 	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_* $(TOP_REPORTS)/5_1_grt_*
 	$(call top_step,do-5_1_grt,grt)
