@@ -192,8 +192,11 @@ own pair of tie cells in the top (``u_output.u_revision.g_bit[N].pair``), a ``TI
 by side near the output register, with only one of them read. A change of the revision is a change of one short wire
 or via a bit.
 
-Both levels carry islands of spare cells in their base layers, placed FIXED after global placement, 40 in each tile
-and 90 at the top. Every island holds the same 17 cells: two ``INVx2`` and two ``INVx4``, one ``BUFx2`` and one
+Both levels carry islands of spare cells in their base layers, placed FIXED, 40 in each tile and 75 at the top. The
+first islands are placed after global placement, where its cells are; at the top a second pass before legalization
+adds islands where the repair's buffers, the port buffers and the clock trunks' root runs from the north edge stand
+out of reach, in the margins and channels, and each top island stands in two rows, since a whole run does not fit
+between the taps of the die's margins. Every island holds the same 17 cells: two ``INVx2`` and two ``INVx4``, one ``BUFx2`` and one
 ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, one ``XOR2x2``, one ``AOI22x1``, one ``OAI22x1``, two ``SDFHx1`` and one
 ``TIELOx1`` and one ``TIEHIx1`` (all RVT), about 2.09 um2. Inputs are tied to the island's own tie-low net
 (``spare_III_low``) and outputs are open. The spare flip-flops are clocked by ``core_clk``'s tree and are on no scan

@@ -88,3 +88,8 @@ top_14,bfp_top,final,17.8,0.0,4.3,1,0,8453.5,fea9d0c,detailed route with no viol
 signoff_top_07,bfp_top,sign-off,32.8,0.0,3.0,1,0,8453.5,fea9d0c,main build of release 1.2 with --record; 29 checks pass; levels fails (tile stream rewritten after the tile's run)
 signoff_tile_09,bfp_tile,sign-off,31.1,0.0,5.6,0,0,3967.0,9939325,whole run on the tile stream as the top reads it; SIGNOFF PASS (30 checks); the top's levels check alone then passes
 eco_02,bfp_top,eco,17.8,0.0,4.3,,0,,2c176ae,revision 0x0103 in metal only: 2 nets changed (M2 +0.486 um); equivalence proved; whole sign-off ended by the out-of-memory killer after 17 checks had passed (frozen 4 of 4)
+top_15,bfp_top,global route,15.7,0.0,8.3,1,,,9cb9b6d,second pass of spare islands before legalization (75 islands; worst cell 33.3 um); slew repaired again 10% under the limit after the global route's repairs (9 pins over on the report's global-route parasitics)
+top_15,bfp_top,final,20.7,0.0,3.1,1,0,8468.4,9cb9b6d,detailed route with no violation; slew slack +4.3 ps; 50733 own cells and 3426 hold buffers
+release_03,both,sign-off,,,,,,,9cb9b6d,make release from a clean clone (DEFs identical to the main build): tile SIGNOFF PASS; top failed clocks (fabric_clk port_skew: reset synchronizer 63.7 ps ahead of the port registers' mean) and record (rows of base_12)
+top_16,bfp_top,global route,23.1,0.0,8.3,0,,,8de405e,reset synchronizers' first stages clocked within 25 ps of their clock's port registers; no overflow
+top_16,bfp_top,final,27.9,0.0,3.6,0,0,8445.3,8de405e,detailed route with no violation; slew slack +2.4 ps; 50771 own cells and 3433 hold buffers; 75 islands, worst cell 33.3 um
