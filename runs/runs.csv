@@ -93,3 +93,6 @@ top_15,bfp_top,final,20.7,0.0,3.1,1,0,8468.4,9cb9b6d,detailed route with no viol
 release_03,both,sign-off,,,,,,,9cb9b6d,make release from a clean clone (DEFs identical to the main build): tile SIGNOFF PASS; top failed clocks (fabric_clk port_skew: reset synchronizer 63.7 ps ahead of the port registers' mean) and record (rows of base_12)
 top_16,bfp_top,global route,23.1,0.0,8.3,0,,,8de405e,reset synchronizers' first stages clocked within 25 ps of their clock's port registers; no overflow
 top_16,bfp_top,final,27.9,0.0,3.6,0,0,8445.3,8de405e,detailed route with no violation; slew slack +2.4 ps; 50771 own cells and 3433 hold buffers; 75 islands, worst cell 33.3 um
+signoff_tile_10,bfp_tile,sign-off,31.1,0.0,5.6,0,0,3967.0,9cb9b6d,main build with --record; tile layout of base_12 (DEF cba94303); SIGNOFF PASS (29 checks); figures unchanged
+signoff_top_08,bfp_top,sign-off,38.6,0.0,3.7,0,0,8445.3,8de405e,main build with --record; SIGNOFF PASS (30 checks); power 549.28 mW with the tiles; survivors 16 and 92
+eco_03,bfp_tile,eco,21.7,0.0,5.9,,0,,8de405e,inverter_pair built again on the main build; 4 nets rerouted; equivalence proved; SIGNOFF PASS (29 checks) with --record, figures unchanged
