@@ -50,3 +50,12 @@ What failed on the way:
   variant's rows and left the tile's alone::
 
       SIGNOFF PASS bfp_tile-inverter_pair: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+On the release base
+-------------------
+
+The tile's layout is the same in release 1.2 (DEF MD5 cba94303). ``make eco-tile ECO=inverter_pair`` at commit
+8de405e rebuilt the trial with the same spares, nets and wire, and its whole sign-off with ``--record`` gave SIGNOFF
+PASS again (29 checks; frozen 5 of 5 with 0 changes each, goals ``cells_added`` 0, ``cells_moved`` 0,
+``nets_rerouted`` 4 of at most 6), with figures equal to its recorded rows.
+

@@ -96,3 +96,4 @@ top_16,bfp_top,final,27.9,0.0,3.6,0,0,8445.3,8de405e,detailed route with no viol
 signoff_tile_10,bfp_tile,sign-off,31.1,0.0,5.6,0,0,3967.0,9cb9b6d,main build with --record; tile layout of base_12 (DEF cba94303); SIGNOFF PASS (29 checks); figures unchanged
 signoff_top_08,bfp_top,sign-off,38.6,0.0,3.7,0,0,8445.3,8de405e,main build with --record; SIGNOFF PASS (30 checks); power 549.28 mW with the tiles; survivors 16 and 92
 eco_03,bfp_tile,eco,21.7,0.0,5.9,,0,,8de405e,inverter_pair built again on the main build; 4 nets rerouted; equivalence proved; SIGNOFF PASS (29 checks) with --record, figures unchanged
+eco_04,bfp_top,eco,27.9,0.0,3.6,,0,,8de405e,revision_0103 on the release base: readers of bit 0 moved to its tie-high (M2 +0.648 um; M3 +0.126 um); equivalence proved; SIGNOFF PASS (30 checks) with --record; nets_rerouted 2 of at most 2

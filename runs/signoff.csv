@@ -39,3 +39,17 @@ bfp_top,setup_slack_ns,0.038558
 bfp_top,synth_cells,20644
 bfp_top,timed_endpoints,34742
 bfp_top,wire_length_um,1.12323e+06
+bfp_top-revision_0103,bench_block_tuples_per_cycle,8
+bfp_top-revision_0103,cell_area_um2,8445.28
+bfp_top-revision_0103,core_area_um2,246633
+bfp_top-revision_0103,die_area_um2,248989
+bfp_top-revision_0103,excepted_endpoints,8
+bfp_top-revision_0103,exceptions,5
+bfp_top-revision_0103,hold_slack_ns,0.003708
+bfp_top-revision_0103,max_delays_ns,12.111
+bfp_top-revision_0103,period_ns,1
+bfp_top-revision_0103,power_mw,549.281
+bfp_top-revision_0103,setup_slack_ns,0.038558
+bfp_top-revision_0103,synth_cells,20637
+bfp_top-revision_0103,timed_endpoints,34742
+bfp_top-revision_0103,wire_length_um,1.12323e+06
