@@ -97,3 +97,6 @@ signoff_tile_10,bfp_tile,sign-off,31.1,0.0,5.6,0,0,3967.0,9cb9b6d,main build wit
 signoff_top_08,bfp_top,sign-off,38.6,0.0,3.7,0,0,8445.3,8de405e,main build with --record; SIGNOFF PASS (30 checks); power 549.28 mW with the tiles; survivors 16 and 92
 eco_03,bfp_tile,eco,21.7,0.0,5.9,,0,,8de405e,inverter_pair built again on the main build; 4 nets rerouted; equivalence proved; SIGNOFF PASS (29 checks) with --record, figures unchanged
 eco_04,bfp_top,eco,27.9,0.0,3.6,,0,,8de405e,revision_0103 on the release base: readers of bit 0 moved to its tie-high (M2 +0.648 um; M3 +0.126 um); equivalence proved; SIGNOFF PASS (30 checks) with --record; nets_rerouted 2 of at most 2
+signoff_tile_11,bfp_tile,sign-off,31.1,0.0,5.6,0,0,3967.0,d4a81d5,make release from a fresh clone (release 1.2): SIGNOFF PASS (30 checks)
+signoff_top_09,bfp_top,sign-off,38.6,0.0,3.7,0,0,8445.3,d4a81d5,make release from a fresh clone (release 1.2): SIGNOFF PASS (31 checks); DEF identical to the main build (1a3f2522)
+release_04,both,release,,,,,,,d4a81d5,make release from a fresh clone in 108 min: own checks pass; views written and tried; release_tile_03 SIGNOFF PASS (30 checks) and release_top_03 SIGNOFF PASS (31 checks) with the release bars

@@ -9,65 +9,86 @@ tiles (`bfp_tile`, instances `u_tile0` to `u_tile7`) under one top (`bfp_top`).
 
 ![Routed top](runs/pictures/bfp_top.png)
 
-The routed top of the release run (run release_top_02, commit 9a53595): eight tiles of 124.09 x 167.40 um in two rows
+The routed top of the release 1.2 run (run release_top_03, commit d4a81d5): eight tiles of 124.09 x 167.40 um in two rows
 of four around the central spine on a die of 552.20 x 450.90 um, the row streams entering on the west edge, the line
 output leaving on the east, the clocks entering at the north edge and the scan ports on the south. The routed tile of
 the same run is in `runs/pictures/bfp_tile.png`.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
-Release 1.2 makes the block ready for a change in metal only. It is not declared, and release 1.1 stays the
-released state. On the main build the tile gives SIGNOFF PASS (run signoff_tile_08). The top's whole run
-(signoff_top_07) passed 29 checks and failed `levels` alone: the tile's stream was written again after the tile's
-run (the flow's stream step ran a second time and the file's bytes changed, though its DEF did not), so no tile run
-had judged that GDS. A second whole tile run on that stream gave SIGNOFF PASS (30 checks, signoff_tile_09), and the
-top's `levels` check alone then passed, but the top's whole run was not repeated. `make release` was not run from a clean checkout, and the top's spare islands miss their reach
-at the clock entry buffers (below). What the main branch adds against release 1.1:
+Release 1.2 is commit d4a81d5. It makes the block ready for a change in metal only: spare cells in both levels' base
+layers, a revision field in the status beat that one wire or via changes, and a scripted metal-only ECO stage. The
+tile's sources are those of release 1.1; the top's RTL adds the revision field. `make release` from a fresh clone
+of d4a81d5, with an empty build folder and an empty home folder, rebuilt both levels from the RTL to GDS, gave both
+levels SIGNOFF PASS (runs signoff_tile_11 and signoff_top_09), passed every own check, wrote the hand-off views and
+tried them, and gave both levels SIGNOFF PASS again with the release bars (runs release_tile_03 and
+release_top_03). Its routed DEFs are byte-identical to the main build's (MD5 tile cba94303, top 1a3f2522). Its
+record is `runs/release_04.rst`; the verdict lines and the clock-trunk reports are in `runs/excerpts/`, the pictures
+in `runs/pictures/`, and its figures in `runs/signoff.csv`. The commits after d4a81d5 add records, this README,
+excerpts and pictures, and the trial top ECO's rows in `runs/signoff.csv`; they change no input of the layouts and no
+figure that the levels' sign-off compares. `signoff/pending` holds no item.
+
+What changed against release 1.1:
 
 - A revision field in status word 6, bits [15:0] (major, minor), 0x0102 in this release, set in
-  `rtl/bfp_revision_pkg.sv`, which only the top reads, so that the tile's sources stay those of release 1.1. Each bit
-  comes from its own pair of tie cells, one of each polarity, side by side, with only one read; both cells and the
-  bit's net are dont_touch from synthesis on. The top bench checks the field on every status beat, and
-  `make check-revision` checks on the final netlist that each revision net runs from its pair to the output register.
-- Islands of spare cells in both levels' base layers, placed FIXED after global placement: 40 in the tile and 90 at
-  the top, each of 17 cells (inverters and buffers of two sizes, NAND2, NOR2, XOR2, AOI22, OAI22, two scan flip-flops
-  on `core_clk`'s tree and on no chain, and a tie of each polarity), inputs tied low, outputs open. Every placed cell
-  lies within 25 um of an island in the tile and within 40 um at the top (`make check-spares`).
+  `rtl/bfp_revision_pkg.sv`, which only the top reads. Each bit comes from its own pair of tie cells, one of each
+  polarity, side by side near the output register, with only one read; both cells and the bit's net are dont_touch
+  from synthesis on. The top bench checks the field on every status beat, and `make check-revision` checks on the
+  final netlist that each revision net runs from its pair to the output register.
+- Islands of spare cells in both levels' base layers, placed FIXED: 40 in the tile, placed after global placement,
+  and 75 at the top, 55 after global placement and 20 more by a second pass before legalization where the repair's
+  and the ports' buffers and the clock trunks' root runs stand out of reach (run record top_15). Each island holds
+  17 cells (inverters and buffers of two sizes, NAND2, NOR2, XOR2, AOI22, OAI22, two scan flip-flops on `core_clk`'s
+  tree and on no chain, and a tie of each polarity), inputs tied low, outputs open.
 - A scripted metal-only ECO stage (`make eco-tile`, `make eco-top`, `make eco-signoff`, each with `ECO=NAME`), and two
   trial ECOs that rehearse it (section ECO trials).
-- The tile's cell-area goal rises by its spare cells from 3,850 to 3,980 um2; the top's global route keeps a reserve of
-  0.12 on M4 (0.15 before) and lets one M2 edge go one track over the reserve (run record top_14).
+- The top's flow repairs slew and capacitance once more after the setup and hold repairs of global routing, 10%
+  under the limits, and clocks the reset synchronizers' first stages near their clock's port registers, which
+  sign-off holds within 50 ps of their mean (run record top_15). Its global route has no overflow.
+- The tile's cell-area goal rises by its spare cells from 3,850 to 3,980 um2.
 
 | Figure (sign-off unless named) | Goal | Tile 1.1 | Tile 1.2 | Top 1.1 | Top 1.2 |
 |---|---|---|---|---|---|
-| Final cells (`placed_cells`), the top's own | tile <= 26,000, top <= 55,000 | 21,764 | 24,207 | 49,555 | 51,504 |
-| Spare cells (islands) | 1% to 2.5% of cell area | | 680 (40) | | 1,530 (90) |
-| Spare cell area and share | | | 83.4 um2, 2.10% | | 187.6 um2, 2.22% |
-| Worst distance of a cell to an island | tile <= 25 um, top <= 40 um | | 19.0 um | | 168.1 um, missed (20 cells) |
-| Hold buffers (`make cell-counts`) | tile <= 1,200, top <= 4,000 | 483 | 452 | 3,583 | 3,653 |
-| Cell area (`cell_area_um2`) | tile <= 3,980, top <= 8,500 um2 | 3,824.5 um2 | 3,967.0 um2 | 8,156.0 um2 | 8,453.5 um2 |
+| Final cells (`placed_cells`), the top's own | tile <= 26,000, top <= 55,000 | 21,764 | 24,207 | 49,555 | 50,771 |
+| Spare cells (islands) | 1% to 2.5% of cell area | none | 680 (40) | none | 1,275 (75) |
+| Spare cell area and share | | | 83.4 um2, 2.10% | | 156.4 um2, 1.85% |
+| Worst distance of a cell to an island (`make check-spares`) | tile <= 25 um, top <= 40 um | | 19.0 um | | 33.3 um |
+| Hold buffers (`make cell-counts`) | tile <= 1,200, top <= 4,000 | 483 | 452 | 3,583 | 3,433 |
+| Buffers and inverters, spares among them (`make buffer-classes`) | | 8,231 | 10,238 (240 spare) | 31,932 | 32,349 (450 spare) |
+| Cell area (`cell_area_um2`) | tile <= 3,980, top <= 8,500 um2 | 3,824.5 um2 | 3,967.0 um2 | 8,156.0 um2 | 8,445.3 um2 |
 | Die (`die_area_um2`) | tile <= 21,310, top <= 253,860 um2 | 20,773 um2 | 20,773 um2 | 248,989 um2 | 248,989 um2 |
-| Power at the workload (`power_mw`) | | 63.96 mW | 64.32 mW | 544.7 mW | 34.4 mW, tiles not counted |
-| Worst setup at SS, aged | slack >= 0 | +31.1 ps | +31.1 ps | +27.5 ps | +32.8 ps |
-| Worst hold at FF | slack >= 0 | +1.1 ps | +5.6 ps | +4.5 ps | 3,653_SLACK |
-| Revision in status word 6 | | none | 0x0102 | | |
+| Power at the workload (`power_mw`, the top with its tiles) | | 63.96 mW | 64.32 mW | 544.74 mW | 549.28 mW |
+| Worst setup at SS, aged | slack >= 0 | +31.1 ps | +31.1 ps | +27.5 ps | +38.6 ps |
+| Worst hold at FF | slack >= 0 | +1.1 ps | +5.6 ps | +4.5 ps | +3.7 ps |
+| Static IR drop at SS, worse rail | tile 0.6%, top 1.4% | 0.522% | 0.522% | 0.596% | 0.618% |
+| Revision in status word 6 | | none | | none | 0x0102 |
 
-Every placed cell of the tile lies within 19.0 um of an island. At the top, 20 cells lie beyond 40 um, the worst the
-`fabric_clk` entry buffer on the north edge at 168.1 um: the clock entry and trunk buffers are placed by the tree
-step, after the islands, in parts of the die where global placement had put no cell. The power of the top's run
-(34.4 mW) leaves the tiles out, since its `levels` check found no tile run for the tile's stream; release 1.1's
-544.7 mW counted them at 64 mW each.
+Classes of buffers and inverters by level are in run record buffers_03. The tile's layout is the one first laid out
+for release 1.2 (run record base_12) and signed off again at this commit; its islands are placed by the free-site
+search as it stood then (`FIXED_RUNS_FROM_ROW_END`, run record top_15).
 
-The project's own checks on the 1.2 layouts all pass but the top's island reach: scan shift through every chain (4 of
-4 and 38 of 38, the spare flip-flops on none), the four-state reset check of both levels with the revision, flat
-timing (func SS setup +22.67 ps and hold +16.94 ps, FF +284.33 and +4.25 ps, aging on every cell: tile +13.81 ps, top
-with the tile's view +28.53 ps, flat +13.81 ps; skew through both levels core 77.7 ps, fabric 66.6 ps), SLVT share
-0%, channels, the revision nets of all 16 bits and the tile's islands.
+The project's own checks on the 1.2 layouts all pass: scan shift through every chain (4 of 4 and 38 of 38, the 80
+and 150 spare flip-flops on none), the four-state reset check of both levels with the revision, flat timing (func
+SS setup +22.67 ps and hold +11.83 ps, FF setup +295.27 ps and hold +0.57 ps; aging on every cell: tile +13.81 ps,
+top with the tile's view +23.60 ps, flat +13.81 ps; skew through both levels at SS core 74.1 ps, fabric 51.6 ps),
+SLVT share 0%, channels 11.99 um, the IR sum at the tile pins (7.18 mV against 12.6 mV), the revision nets of all 16
+bits and the islands of both levels. The hand-off views of both levels were written and tried in an empty design at
+the three corners: 2,865 of 2,865 pins match, port setup at least +167.0 ps and port hold at least +3.3 ps (fast).
 
 The tile's hold repair keeps 8 ps in hand. Measured again endpoint by endpoint on the 1.2 tile (`make hold-margin`),
 sign-off's hold slack at FF, on its own extracted parasitics, comes out at most 6.7 ps below the repairing stage's
 (at `g_bank[0].bank.ram.ram/addr_in[3]`, +12.4 ps at the stage and +5.7 ps at sign-off) over the 173 endpoints within
 13 ps at the stage, against 4.2 ps in release 1.0 and 5.9 ps on the first tile with delay cells.
+
+Open, none of them a sign-off item:
+
+- Flat timing at FF leaves 0.57 ps of hold (4.17 ps in release 1.1): the least in hand of any figure, against 5.6 ps
+  in the tile's sign-off and 3.7 ps in the top's. Its worst endpoint was not traced for this release.
+- The tile keeps the free-site search of its first 1.2 layout, which counts an island's offset from the end of a row
+  segment that stops short of the island's point; the top counts it from the point. Changing the tile's count
+  changed its views, and through them the top's synthesis, which then missed the top's cell-area goal (run record
+  top_15).
+- Everything listed as open for release 1.1 below stands as it was, but for the tile's hold at sign-off (now +5.6 ps).
 
 ### ECO trials
 
@@ -81,8 +102,13 @@ cell added or moved).
 
 | Trial | Change | Nets rerouted | Slack before and after | Sign-off |
 |---|---|---|---|---|
-| `inverter_pair` (tile) | two spare inverters of island 027 in series into the data input of `input_queue.g_entry[1].entry_data[126]`, RTL unchanged | 4 | setup +21.7 / +21.7 ps, hold +5.9 / +5.9 ps (flow's SPEF) | SIGNOFF PASS, 29 checks (run eco_01) |
-| `revision_0103` (top) | revision 0x0103: bit 0's readers moved from its tie-low to its tie-high, with the RTL and bench patches | 2 | setup +17.8 / +17.8 ps, hold +4.3 / +4.3 ps (flow's SPEF) | not signed off: its whole run passed 17 checks, frozen (4 of 4), equiv, rtl and slack among them, and was then ended by the out-of-memory killer beside other runs (run eco_02) |
+| `inverter_pair` (tile) | two spare inverters of island 027 in series into the data input of `input_queue.g_entry[1].entry_data[126]`, RTL unchanged | 4 | setup +21.7 / +21.7 ps, hold +5.9 / +5.9 ps (flow's SPEF) | SIGNOFF PASS, 29 checks, frozen 5 of 5 (runs eco_01, eco_03) |
+| `revision_0103` (top) | revision 0x0103: bit 0's readers moved from its tie-low to its tie-high, with the RTL and bench patches | 2 (of at most 2) | setup +27.9 / +27.9 ps, hold +3.6 / +3.6 ps (flow's SPEF) | SIGNOFF PASS, 30 checks, frozen 4 of 4 (run eco_04) |
+
+Both trials ran on the release 1.2 base at commit 8de405e (the layouts of d4a81d5), each with `--record`, so that
+`runs/signoff.csv` holds the variants' rows beside the levels' own. The top trial's first build, on an earlier base,
+was ended by the out-of-memory killer during its sign-off beside other runs (run record eco_02); the trials' whole
+runs are best run one at a time beside at most one other sign-off run.
 
 ## Release 1.1
 
@@ -93,10 +119,12 @@ empty build folder and an empty home folder, rebuilt both levels from the RTL to
 (SIGNOFF PASS: runs signoff_tile_07 and signoff_top_06), the project's own checks, which all passed, and the hand-off
 views with their trial, and then the whole sign-off of both levels again with the release bars (SIGNOFF PASS: runs
 release_tile_02 and release_top_02). Its routed DEFs are byte-identical to those of the main build (MD5 889e8cd3 and
-84c5b2b1). The figures below come from that run; its record is `runs/release_02.rst`, its verdict lines and the
-clock-trunk reports of both levels are in `runs/excerpts/`, and its figures in `runs/signoff.csv`. The commits after
-9a53595 add the release record, this README, excerpts and pictures; they change no input of the layouts or of
-sign-off. `signoff/pending` holds no item.
+84c5b2b1). The figures below come from that run; its record is `runs/release_02.rst`, and its verdict lines,
+clock-trunk reports, pictures and figures are those of `runs/excerpts/`, `runs/pictures/` and `runs/signoff.csv` at
+commit 7931148 (`git show 7931148:runs/excerpts/signoff_bfp_top.txt` and so on; release 1.2 has since replaced
+them). The commits
+after 9a53595 add the release record, this README, excerpts and pictures; they change no input of the layouts or of
+sign-off. `signoff/pending` held no item.
 
 What changed against release 1.0, each at its cause (run records buffers_01, tile_18, top_13 and buffers_02):
 
@@ -244,7 +272,7 @@ placement, the placed-tile check, equivalence of the placed netlist with the RTL
 levels (8 minutes on this machine, beside a sign-off run).
 `make signoff` rebuilds every level from the RTL to GDS and runs the whole sign-off of both levels and the own checks
 (about an hour on this machine), and `make release` then writes the hand-off views and runs both levels again with
-the release bars (87 minutes in all for release 1.1). Other targets: `synth`, `tile-place`, `tile`, `tile-views`, `tile-reports`, `top-synth`,
+the release bars (87 minutes in all for release 1.1, 108 for release 1.2 beside another sign-off run). Other targets: `synth`, `tile-place`, `tile`, `tile-views`, `tile-reports`, `top-synth`,
 `top-place`, `top`, `top-views`, `top-reports`, `tile-size` (placed cells for the size choice), `cell-counts`,
 `buffer-classes` (buffers and inverters of both final layouts by class, hold buffers by path, the top's buses),
 `own-checks` (the project's own checks of what the sign-off command does not measure) and `views` (the hand-off
