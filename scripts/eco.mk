@@ -2,7 +2,7 @@
 # ECO's whole sign-off with make eco-signoff ECO=NAME
 # An ECO is a folder eco/NAME with the edit of the layout (eco.tcl), any patches of the RTL, bench or model
 # (*.patch, applied to a copy under build/eco/NAME/src) and its sign-off configuration (signoff.toml).
-.PHONY: eco-tile eco-top eco-signoff eco-check
+.PHONY: eco-tile eco-top eco-signoff eco-check eco-sources
 
 ECO ?=
 ECO_SOURCE ?= eco/$(ECO)
@@ -11,7 +11,9 @@ ECO_LEVEL ?=
 ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
 ECO_KIT_LEFS := $(addprefix $(ECO_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_64x64.lef)
-ECO_COPIED := rtl tb model designs constraints macros
+ECO_COPIED := rtl tb model designs constraints macros tests scripts
+# slew limit of every touched net at both corners, in ps
+ECO_SLEW_LIMIT := 80
 
 # level settings: layers, abstracts, the base's results and the top's hardened tile
 ECO_TOP_EXTRA = TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) TILE_GDS=$(abspath $(TOP_TILE_GDS))
@@ -37,6 +39,11 @@ eco-top: eco-check top tile-views
 
 # whole sign-off of the ECO's configuration, in a folder of its own
 ECO_CONFIG_LEVEL = $(shell sed -n 's/^name = "\(bfp_[a-z]*\)-.*/\1/p' $(ECO_SOURCE)/signoff.toml)
+
+# the patched copy and its design file alone, for the bench without a layout
+eco-sources: eco-check
+	test -n "$(ECO_CONFIG_LEVEL)" || { echo "eco: $(ECO_SOURCE)/signoff.toml names no level variant"; exit 1; }
+	$(MAKE) --no-print-directory $(ECO_BUILD)/design.json ECO=$(ECO) ECO_LEVEL=$(ECO_CONFIG_LEVEL)
 eco-signoff: eco-check
 	test -n "$(ECO_CONFIG_LEVEL)" || { echo "eco: $(ECO_SOURCE)/signoff.toml names no level variant"; exit 1; }
 	$(MAKE) --no-print-directory eco-$(subst bfp_,,$(ECO_CONFIG_LEVEL)) ECO=$(ECO)
@@ -113,6 +120,7 @@ $(ECO_FINAL)/$(ECO_LEVEL).def $(ECO_FINAL)/$(ECO_LEVEL).gds &: $(ECO_RESULTS)/6_
 $(ECO_BUILD)/slack_%.rpt: $(ECO_RESULTS)/6_final.odb flow/eco/slack.tcl
 	rm -f $@ $@.paths
 	ECO_SLACK_REPORT=$(abspath $@) ECO_SLACK_PINS=$(abspath $(ECO_SOURCE)/pins.txt) \
+		$(if $(filter after,$*),ECO_SLACK_NETS=$(abspath $(ECO_LAYOUT)/nets.txt)) \
 		$(call layout_script,$(ECO_LEVEL),$(if $(filter before,$*),$(ECO_BUILD)/base,$(ECO_WORK)),flow/eco/slack.tcl) \
 		$(call eco_extra,$(ECO_LEVEL)) > $(ECO_BUILD)/slack_$*.log 2>&1 || { tail -20 $(ECO_BUILD)/slack_$*.log; exit 1; }
 	test -s $@
@@ -124,16 +132,16 @@ $(ECO_BUILD)/prove.done: $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/synth/$(ECO_LEV
 		tools/prove.sh $(ECO_LEVEL) $< $(ECO_BUILD)/synth/stages $(ECO_BUILD)/prove | tee $(ECO_BUILD)/prove.log
 	touch $@
 
+# wire and vias added and removed by layer, against the base's routed DEF
+$(ECO_BUILD)/masks.rpt: $(ECO_FINAL)/$(ECO_LEVEL).def scripts/eco_masks.py
+	python3 scripts/eco_masks.py --base $(ECO_BASE)/$(ECO_LEVEL).def --eco $< --report $@ > /dev/null
+
 # the stage's report
-$(ECO_BUILD)/eco.rpt: $(ECO_FINAL)/$(ECO_LEVEL).def $(ECO_BUILD)/slack_before.rpt $(ECO_BUILD)/slack_after.rpt $(ECO_BUILD)/prove.done
-	{ echo "eco $(ECO) on $(ECO_LEVEL)"; \
-	  echo "nets touched: $$(wc -l < $(ECO_LAYOUT)/nets.txt)"; sed 's/^/  /' $(ECO_LAYOUT)/nets.txt; \
-	  grep "^eco: spare spare_" $(ECO_LAYOUT)/patch.log || true; \
-	  echo "wire of the touched nets by layer, um:"; grep "^all" $(ECO_LAYOUT)/wire.tsv | \
-		awk -F'\t' '{ printf "  %s %.3f before, %.3f after, %+.3f\n", $$2, $$3, $$4, $$4 - $$3 }'; \
-	  echo "slack before:"; sed 's/^/  /' $(ECO_BUILD)/slack_before.rpt; \
-	  echo "slack after:"; sed 's/^/  /' $(ECO_BUILD)/slack_after.rpt; \
-	  echo "equivalence with the patched RTL: proved"; } > $@
+$(ECO_BUILD)/eco.rpt: $(ECO_FINAL)/$(ECO_LEVEL).def $(ECO_BUILD)/masks.rpt $(ECO_BUILD)/slack_before.rpt $(ECO_BUILD)/slack_after.rpt \
+		$(ECO_BUILD)/prove.done scripts/eco_report.py
+	python3 scripts/eco_report.py --eco $(ECO) --level $(ECO_LEVEL) --patch-log $(ECO_LAYOUT)/patch.log \
+		--nets $(ECO_LAYOUT)/nets.txt --def $< --masks $(ECO_BUILD)/masks.rpt --before $(ECO_BUILD)/slack_before.rpt \
+		--after $(ECO_BUILD)/slack_after.rpt --proof $(ECO_BUILD)/prove.log --slew-limit $(ECO_SLEW_LIMIT) > $@
 eco-level: $(ECO_BUILD)/eco.rpt
 	cat $<
 endif
