@@ -32,22 +32,26 @@ Checks
        gates that ``scan_en`` opens (the AND at the top's tile scan outputs) and the tiles' own chains. The
        simulator then shifts a random pattern into every chain with ``scan_en`` at 1 and the kit's cell models, and
        the pattern must come out at exactly the traced length, with the polarity of its scan flip-flops and
-       inverters (``SDFH`` has only ``QN``). Every scan flip-flop must be on exactly one chain. Spare flip-flops
-       (``spare_*``) are counted apart and must be on no chain. The placed-tile check (``check_placed.tcl``, run
-       by ``tile-check``) and the stitching's list of scan flip-flops leave them out the same way.
+       inverters (``SDFH`` has only ``QN``). Every scan flip-flop must be on exactly one chain. Free spare
+       flip-flops are counted apart and must be on no chain, and a used one is a scan flip-flop like any other
+       (section Spare cells). The placed-tile check (``check_placed.tcl``, run by ``tile-check``) counts them the
+       same way.
      - length and polarity exact, every chain
    * - ``spare_islands.py``
      - ``check-spares`` (``check-spares-tile``, ``check-spares-top``)
      - Reads the final DEF of each level with the kit's abstracts. An island is the set of cells named
-       ``spare_<III>_*``. For every placed standard cell with signal pins the Manhattan distance from its centre to
-       the outline of the nearest island is taken. Fill, decap and tap cells, the tiles and the spares themselves are
-       left out. Each island must hold the whole mix of 17 cells with the planned masters, every spare must be
-       ``FIXED``, every input must be on the island's ``spare_<III>_low`` (which reaches no other pin), every output
-       open but the tie-low's, and the spare flip-flops' ``CLK`` must be on the ``core_clk`` tree. The report gives
-       the islands, the spares by master, their area and its share of the level's standard-cell area (fill, decap
-       and taps not counted), and the worst distance with its cell and place. ``dont_touch`` is not in the DEF and is
-       not checked.
-     - 25 um in the tile, 40 um at the top; spare area 1% to 2.5%
+       ``spare_<III>_*``. For every placed standard cell with signal pins, used spares among them, the Manhattan
+       distance from its centre to the outline of the nearest island is taken. Fill, decap and tap cells, the tiles
+       and the free spares are left out. Each island must hold the whole mix of 17 cells with the planned masters,
+       every spare must be ``FIXED``, the tie-low cell must drive the island's ``spare_<III>_low``, which reaches no
+       pin outside the island, and the spare flip-flops' ``CLK`` must be on the ``core_clk`` tree. A used spare
+       must have every input on a net and drive a net that another pin reads, never a tie-low net. The report gives
+       the islands, the spares by master, free and used, the free spares' area and its share of the level's
+       standard-cell area (fill, decap and taps not counted), the worst distance with its cell and place, the free
+       cells of each island by kind, and the reach of each kind. ``dont_touch`` is not in the DEF and is not
+       checked.
+     - 25 um in the tile, 40 um at the top from any island; free spare area 1% to 2.5%. The reach of each kind's
+       free cells is reported only, since every ECO takes cells from an island
    * - ``revision_nets.py``
      - ``check-revision``
      - Reads the top's netlist as the router writes it from the final layout, and the final DEF. For each of the 16
@@ -119,11 +123,12 @@ Checks
    * - ``layout_cells.tcl``, ``cell_counts.py``, ``cell_breakdown.py``
      - ``cell-counts``, ``tile-size``
      - A report, not a check against a limit: cells of the tile and of the top's own netlist at synthesis,
-       placement and the final layout (every standard cell but taps, fill and decap, spare cells among them and
-       also counted apart, never as registers), and of the block of eight
+       placement and the final layout (every standard cell but taps, fill and decap, free spare cells among them and
+       also counted apart, never as registers, used ones as the cells they now are), and of the block of eight
        tiles and the top, beside the specification's estimates, and the top's cells by unit in its synthesized
-       and final netlists. It stops on a missing count, a cell of no known library or a cell it cannot give to a
-       unit.
+       and final netlists. It stops on a missing count, a cell of no known library, a cell it cannot give to a
+       unit, a used spare that drives nothing or has an input on no net, and a final layout whose free and used
+       spares do not add up to the placed ones.
      - none (estimates of 24,000, 14,000 and 206,000 cells)
    * - ``try_views.tcl``
      - ``views``
@@ -148,6 +153,49 @@ Checks
 
 Without a top layout, flat timing times the tile alone with its own constraints, and the SLVT share reports the tile
 alone. Both then fail, and name what they could not check.
+
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for metal-only ECOs (``spare_<III>_<role>``, built by
+``flow/spare_cells.tcl``). Once an ECO connects a spare, it is a functional cell, so the checks tell a used spare
+from a free one by its connections and never by its name. A spare is free while every input but ``CLK`` is on its
+own island's tie-low net ``spare_<III>_low`` and its output is open. The tie-low cell is free while it drives that
+net, and the tie-high cell while its output is open. Every other spare is used. This is the rule by which the ECO
+stage takes a spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Script
+     - Free spare
+     - Used spare
+   * - ``check_placed.tcl``, ``scan_shift.py``
+     - counted apart, must be on no chain
+     - a flip-flop is a scan flip-flop and must be on exactly one chain
+   * - ``spare_islands.py``
+     - an island member, tied and open
+     - measured like any other cell, every input on a net, its output read
+   * - ``layout_cells.tcl``, ``cell_counts.py``
+     - counted apart, never as a register
+     - counted as the cell it is (a flip-flop as a register) and reported as used, every input on a net, its
+       output read
+   * - ``cell_breakdown.py``
+     - row ``spare``
+     - given to a unit by its connections, its output read
+   * - ``buffer_classes.py`` (``make buffer-classes``)
+     - class ``spare``
+     - class ``ECO``, its input on a driven net other than a tie-low net, its output read
+
+The island check also gives, for each kind of spare (the role without its index: ``inv_small``, ``inv_large``,
+``buf_small``, ``buf_large``, ``nand``, ``nor``, ``xor``, ``aoi``, ``oai``, ``flop``, ``tie_low``, ``tie_high``), the
+worst distance from a standard cell to an island that still holds a free cell of that kind. On an unused layout each
+equals the reach to any island. These figures are reported and held to no limit, because every ECO takes cells
+from the islands near its logic and the next change there reaches further. On the 1.3 top, where island 011 gave
+both of its flip-flops, inverters and NAND gates, a free ``inv_small``, ``nand`` or ``flop`` is up to 50.8 um from a
+cell, so a later change near island 011 needs a spare ``INVx4`` or ``BUFx4`` on the longer nets. ``--kind-limit
+KIND=UM`` sets a limit for any kind where a plan needs one.
 
 Seen to fail
 ------------
@@ -266,6 +314,27 @@ outside the repository.
        the placed check reported ``4840 flip-flops in chains of 4841 scan flip-flops`` and the shift
        ``1 scan flip-flops on no chain``, both with status 1, while each chain still shifted at its traced length.
        Both count the 80 spare flip-flops apart.
+   * - ``check_placed.tcl``, ``scan_shift.py``
+     - The placed and the final 1.2 tile with ``spare_027_flop_0`` put in front of the ``D`` pin of
+       ``input_queue.g_entry[1].entry_data[126]``, its ``SI`` and ``SE`` left on the tie-low net
+       (``damage_def.py use-spare``): a register on no chain, which passed while spares were told by name. The
+       placed check reported ``4841 flip-flops in chains of 4842 scan flip-flops`` and ``used spare flip-flop
+       spare_027_flop_0 is on no chain``, the shift ``1 scan flip-flops on no chain`` and the same flip-flop, both
+       with status 1. The placed tile read back from DEF without the change passed.
+   * - ``spare_islands.py``
+     - The final 1.2 tile with ``spare_017_buf_small``, the free ``buf_small`` of the island nearest the tile's
+       farthest cell, put in front of ``load_slew39929/A``, and ``--kind-limit buf_small=22``: ``5 cells farther
+       than 22 um from a free buf_small, the worst load_slew38932 at 26.84 um``, status 1. The same limit on the
+       unchanged tile passed at 19.03 um.
+   * - ``layout_cells.tcl``, ``cell_breakdown.py``
+     - The final 1.2 tile with the input of ``spare_027_inv_small_0`` moved from its tie-low net onto the net of
+       ``input_queue.g_entry[1].entry_data[126]/D`` and its output left open (``use-spare --open-output``):
+       ``layout_cells: used spare spare_027_inv_small_0 drives nothing``, status 1. The final top with
+       ``spare_010_inv_small_0`` moved onto the net of ``_33601_/A1`` the same way: ``cell_breakdown: used spare
+       spare_010_inv_small_0 drives nothing``, status 1.
+   * - ``buffer_classes.py``
+     - The tile's bad input above as the final database, with the stages and logs of the 1.2 tile:
+       ``buffer_classes: used spare spare_027_inv_small_0 drives nothing``, status 1.
    * - ``ir_sum.py``
      - Reports of 4.0 and 9.0 mV: 13.0 mV in sum. A sign-off report in which ``ir`` did not run, and a missing
        report, were listed as misses with no sum.

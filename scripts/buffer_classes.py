@@ -10,14 +10,15 @@ from pathlib import Path
 STAGES = ["1_synth", "3_1_place_gp_skip_io", "3_3_place_gp", "3_4_place_resized", "4_1_cts", "5_1_grt", "6_final"]
 SHORT = {"1_synth": "1_synth", "3_1_place_gp_skip_io": "3_1_gp_io", "3_3_place_gp": "3_3_gp",
          "3_4_place_resized": "3_4_rsz", "4_1_cts": "4_1_cts", "5_1_grt": "5_1_grt", "6_final": "6_final"}
-CLASSES = ["clock tree", "port buffers", "hold", "setup repair", "slew/capacitance repair", "synthesis", "spare"]
+CLASSES = ["clock tree", "port buffers", "hold", "setup repair", "slew/capacitance repair", "synthesis", "ECO",
+           "spare"]
 PATH_CLASSES = ["scan hop in shift", "port register", "tile boundary", "feedthrough", "within a unit"]
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|ASYNC_DFF)")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 PORT_BUFFER = re.compile(r"^(input|output|port_buffer)")
-SPARE = re.compile(r"^spare_\d{3}_")
+SPARE = re.compile(r"^spare_(\d{3})_(\w+)$")
 CLOCK_NAME = re.compile(r"^(clkbuf|clkload|macro_clock_buffer|clock|delay|core_clk|fabric_clk)|_clk_tap")
 RECORD_FIELDS = {"design": 3, "instance": 8, "pin": 5, "port": 6, "clock_net": 2, "clock_pin": 6, "hold_path": 8,
                  "stage": 4, "stage_count": 3, "removed": 2, "kept": 2}
@@ -98,6 +99,27 @@ class Netlist:
 
     def master(self, inst):
         return self.instances[inst]["master"] if inst in self.instances else ""
+
+    def spare_free(self, inst):
+        """Free while every input but CLK is on the island's tie-low net and the output is open; an unconnected
+        pin carries no record, so a spare needs at least one input on that net."""
+        match = SPARE.match(inst)
+        if not match or inst not in self.instances:
+            return False
+        low = f"spare_{match.group(1)}_low"
+        tied = 0
+        for pin, (direction, net) in self.pins[inst].items():
+            if match.group(2) == "tie_low" and pin == "L":
+                if net != low:
+                    return False
+                tied += 1
+            elif direction == "OUTPUT":
+                return False
+            elif pin != "CLK":
+                if net != low:
+                    return False
+                tied += 1
+        return tied > 0 or match.group(2) == "tie_high"
 
     def is_repeater(self, inst):
         return inst in self.instances and bool(REPEATER.match(self.master(inst)))
@@ -229,8 +251,16 @@ def classify(netlist, first, logs):
             fail(f"repeater {name} of the final layout is in no stage database")
         stages[name] = stage
         clock_name = CLOCK_NAME.search(name)
-        if SPARE.match(name):
+        if netlist.spare_free(name):
             classes[name] = "spare"
+        elif SPARE.match(name):
+            # a spare that an ECO connected must repeat a driven net into a read one
+            nets = netlist.inputs(name)
+            if len(nets) != 1 or nets[0] not in netlist.driver or re.fullmatch(r"spare_\d{3}_low", nets[0]):
+                fail(f"used spare {name} repeats no driven net: input on {', '.join(nets) or 'no net'}")
+            if not any(netlist.loads[net] for net in netlist.outputs(name)):
+                fail(f"used spare {name} drives nothing")
+            classes[name] = "ECO"
         elif item["clock"] or (clock_name and netlist.inputs(name)[0] in netlist.clock_nets):
             classes[name] = "clock tree"
         elif clock_name:
@@ -580,7 +610,7 @@ def report_scan_hops(netlist, classes, timing, margin):
             if netlist.is_sequential(inst) and "CLK" in netlist.pins[inst]}
     hops = collections.defaultdict(list)
     for inst, item in netlist.instances.items():
-        if not SCAN_FLOP.match(item["master"]) or "SI" not in netlist.pins[inst] or SPARE.match(inst):
+        if not SCAN_FLOP.match(item["master"]) or "SI" not in netlist.pins[inst] or netlist.spare_free(inst):
             continue
         source, chain = netlist.repeaters_before(netlist.pins[inst]["SI"][1])
         path = timing.paths.get(("prerepair", f"{inst}/SI"))

@@ -8,7 +8,9 @@ common one where several are equally near, or, where its output reaches only por
 ports. Cells that reach neither are traced back to their drivers the same way. Clock-tree cells of layout
 (clock buffers and the inverters and delay cells on clock nets) form a row of their own; so do the cells
 the scan stitching added (names from the stitching script) and the cells that gate scan inputs at the top, and
-so do the spare cells (spare_<III>_<role>).
+so do the free spare cells (spare_<III>_<role>, every input but CLK on the island's spare_<III>_low and the output
+open). A spare that an ECO connected is given to a unit like any other cell; it must drive a net that another cell
+or a port reads.
 Tiles, SRAMs, taps, fill and decap are not counted.
 
 usage: cell_breakdown.py --netlist FILE --liberty-dir DIR [--json OUT] [--check-total N]
@@ -41,7 +43,7 @@ PORT_UNITS = [
 NOT_COUNTED = ("bfp_tile", "fakeram_", "fakeregfile_", "TAPCELL", "FILLER", "DECAP")
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|cts_|delay_|core_clk_tap|fabric_clk_tap|clk_)")
 SCAN_ADDED = re.compile(r"^(scan_|lockup)")
-SPARE = re.compile(r"^spare_\d{3}_")
+SPARE = re.compile(r"^spare_(\d{3})_(\w+)$")
 
 
 def fail(message):
@@ -105,6 +107,22 @@ def parse_netlist(path):
     return ports, instances
 
 
+def spare_free(name, pins, out_pins):
+    match = SPARE.match(name)
+    if not match:
+        return False
+    low = f"spare_{match.group(1)}_low"
+    for pin, net in pins.items():
+        if match.group(2) == "tie_low" and pin == "L":
+            if net != low:
+                return False
+        elif pin in out_pins:
+            return False
+        elif pin != "CLK" and net != low:
+            return False
+    return True
+
+
 def unit_of_name(name):
     for unit, patterns in UNITS:
         for pattern in patterns:
@@ -156,8 +174,15 @@ def main():
         return False
 
     unit = {}
+    used = []
     for name, (cell, pins) in counted.items():
-        if SPARE.match(name):
+        if SPARE.match(name) and not spare_free(name, pins, outputs[cell]):
+            read = [net for pin, net in pins.items() if pin in outputs[cell] and (sinks.get(net) or
+                    net.split("[")[0].lstrip("\\") in ports)]
+            if not read:
+                fail(f"used spare {name} drives nothing")
+            used.append(name)
+        elif SPARE.match(name):
             unit[name] = "spare"
         elif clock_cell(name, cell):
             unit[name] = "clock tree"
@@ -224,7 +249,7 @@ def main():
     unplaced = [name for name in counted if name not in unit]
     rows = collections.Counter(unit.get(name, "not attributed") for name in counted)
     registers = collections.Counter(unit[name] for name, (cell, _) in counted.items()
-                                    if name in unit and re.match(r"(SDFH|DFF)", cell))
+                                    if name in unit and unit[name] != "spare" and re.match(r"(SDFH|DFF)", cell))
     total = sum(rows.values())
     order = [u for u, _ in UNITS] + ["scan", "clock tree", "spare", "not attributed"]
     print(f"cells of {Path(args.netlist).name} by unit")
@@ -233,9 +258,11 @@ def main():
         if rows.get(name):
             print(f"{name:28s} {rows[name]:8d} {registers.get(name, 0):10d}")
     print(f"{'total':28s} {total:8d} {sum(registers.values()):10d}")
+    print(f"spare cells: {rows.get('spare', 0)} free, {len(used)} used, the used ones in the units above"
+          + (f": {', '.join(f'{name} ({unit.get(name)})' for name in sorted(used)[:10])}" if used else ""))
     if args.json:
-        Path(args.json).write_text(json.dumps({"cells": dict(rows), "registers": dict(registers), "total": total},
-                                              indent=1) + "\n")
+        Path(args.json).write_text(json.dumps({"cells": dict(rows), "registers": dict(registers), "total": total,
+                                               "used_spares": sorted(used)}, indent=1) + "\n")
     if unplaced:
         fail(f"{len(unplaced)} cells not attributed, such as {unplaced[0]}")
     if args.check_total is not None and total != args.check_total:

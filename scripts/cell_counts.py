@@ -3,10 +3,13 @@
 
 usage: cell_counts.py --tile-synth LOG --top-synth LOG --layout-log LOG [--layout-log LOG ...]
 Each synthesis log gives a line "cells N", which counts the macros and hardened blocks too; each layout log a line
-"cells: LEVEL STAGE, N cells, R registers, M macros, B hardened blocks, H hold buffers, S spare cells" from
-scripts/layout_cells.tcl, whose macros and blocks are taken off the synthesis count, so that every count is of
-standard cells. The spare cells are among the N cells of a layout and are reported apart. Exit 1 when a count is
-missing. The estimates are those of the specification, and the hold buffer goals those of release 1.1.
+"cells: LEVEL STAGE, N cells, R registers, M macros, B hardened blocks, H hold buffers, S spare cells, U used spare
+cells" from scripts/layout_cells.tcl, whose macros and blocks are taken off the synthesis count, so that every count
+is of standard cells. The free spare cells are among the N cells of a layout and are reported apart; the used ones,
+which an ECO connected, are counted as the cells they now are (registers among them) and also reported. An ECO
+neither adds nor removes a spare, so free and used spares of the final layout must add up to the placed ones. Exit 1
+when a count is missing or the spares do not add up. The estimates are those of the specification, and the hold
+buffer goals those of release 1.1.
 """
 import argparse
 import re
@@ -43,14 +46,18 @@ def main():
     boxes = {}
     holds = {}
     spares = {}
+    used = {}
+    registers = {}
     for path in args.layout_log:
         found = re.findall(r"^cells: (\S+) (\S+), (\d+) cells, (\d+) registers, (\d+) macros, (\d+) hardened blocks, "
-                           r"(\d+) hold buffers, (\d+) spare cells", Path(path).read_text(), re.M)
+                           r"(\d+) hold buffers, (\d+) spare cells, (\d+) used spare cells", Path(path).read_text(), re.M)
         if not found:
             fail(f"no cell count in {path}")
-        level, stage, cells, _, macro_count, block_count, hold, spare = found[-1]
+        level, stage, cells, register_count, macro_count, block_count, hold, spare, used_count = found[-1]
         holds[(level, stage)] = int(hold)
         spares[(level, stage)] = int(spare)
+        used[(level, stage)] = int(used_count)
+        registers[(level, stage)] = int(register_count)
         counts[(level, {"3_place": "placed", "6_final": "final"}[stage])] = int(cells)
         macros[level] = int(macro_count)
         if boxes.setdefault(level, int(macro_count) + int(block_count)) != int(macro_count) + int(block_count):
@@ -86,8 +93,15 @@ def main():
             fail(f"no hold buffer count of the final {level}")
         print(f"hold buffers, {label}: {holds[(level, '6_final')]} final (goal at most {HOLD_GOALS[level]})")
     for level, label, _ in rows:
-        print(f"spare cells, {label}: {spares[(level, '3_place')]} placed, {spares[(level, '6_final')]} final "
-              f"(among the cells above)")
+        print(f"registers, {label}: {registers[(level, '3_place')]} placed, {registers[(level, '6_final')]} final")
+    for level, label, _ in rows:
+        print(f"spare cells, {label}: {spares[(level, '3_place')]} free placed, {spares[(level, '6_final')]} free final, "
+              f"{used[(level, '6_final')]} used final (among the cells above, used ones as the cells they now are)")
+    for level, label, _ in rows:
+        placed = spares[(level, "3_place")] + used[(level, "3_place")]
+        final = spares[(level, "6_final")] + used[(level, "6_final")]
+        if placed != final:
+            fail(f"{label}: {placed} spare cells placed, {final} free and used in the final layout")
 
 
 if __name__ == "__main__":

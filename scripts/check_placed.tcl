@@ -28,7 +28,31 @@ set macro_area 0.0
 set macros {}
 set flops 0
 set spare_flops 0
+set used_flops {}
 set plain_flops 0
+set free_spares 0
+set used_spares {}
+
+# a spare is free while every input but CLK is on its island's tie-low net and its output is open, and the
+# tie-low cell while it drives that net; a used spare is counted as the cell it now is
+proc spare_free {inst} {
+    if {![regexp {^spare_([0-9]{3})_(\w+)$} [$inst getName] -> number role]} { return 0 }
+    set low spare_${number}_low
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+        set pin [[$iterm getMTerm] getName]
+        if {$role eq "tie_low" && $pin eq "L"} {
+            if {$net ne $low} { return 0 }
+        } elseif {[$iterm isOutputSignal]} {
+            if {$net ne ""} { return 0 }
+        } elseif {$pin ne "CLK" && $net ne $low} {
+            return 0
+        }
+    }
+    return 1
+}
+
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -39,8 +63,15 @@ foreach inst [$block getInsts] {
     }
     if {[$master isFiller] || [string match DECAP* [$master getName]]} continue
     set cell_area [expr {$cell_area + $area}]
+    set free [spare_free $inst]
+    if {$free} {
+        incr free_spares
+    } elseif {[string match spare_* [$inst getName]]} {
+        lappend used_spares [$inst getName]
+    }
     if {[string match SDFH* [$master getName]]} {
-        if {[string match spare_* [$inst getName]]} { incr spare_flops } else { incr flops }
+        if {$free} { incr spare_flops } else { incr flops }
+        if {!$free && [string match spare_* [$inst getName]]} { lappend used_flops [$inst getName] }
     }
     if {[string match DFF* [$master getName]]} { incr plain_flops }
 }
@@ -251,6 +282,7 @@ proc next_hop {net port} {
 }
 set chained 0
 set spares_chained 0
+set on_chain [dict create]
 for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
@@ -261,7 +293,8 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
         lassign $hop kind object
         if {$kind eq "port"} { set reached [$object getName]; break }
         incr length
-        if {[string match spare_* [$object getName]]} { incr spares_chained }
+        if {[spare_free $object]} { incr spares_chained }
+        dict set on_chain [$object getName] 1
         set net [[$object findITerm QN] getNet]
     }
     if {$reached eq ""} {
@@ -274,10 +307,14 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
 set chained [expr {$chained - $spares_chained}]
 if {$chained != $flops} { miss "$chained flip-flops in chains of $flops scan flip-flops" } else { pass "$flops flip-flops in the chains" }
 if {$spares_chained} {
-    miss "$spares_chained of $spare_flops spare flip-flops in chains"
+    miss "$spares_chained of $spare_flops free spare flip-flops in chains"
 } else {
-    pass "spare flip-flops: $spare_flops, on no chain"
+    pass "free spare flip-flops: $spare_flops, on no chain; used spare flip-flops: [llength $used_flops], counted as scan flip-flops"
 }
+foreach name $used_flops {
+    if {![dict exists $on_chain $name]} { miss "used spare flip-flop $name is on no chain" }
+}
+pass "spare cells: $free_spares free, [llength $used_spares] used[expr {[llength $used_spares] ? " ([join [lrange $used_spares 0 9] {, }])" : ""}]"
 
 # routing layers of the flow
 if {$::env(MAX_ROUTING_LAYER) ne $::env(PLANNED_TOP_LAYER)} {

@@ -12,8 +12,27 @@ SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 GATE = re.compile(r"^(AND|NAND|OR|NOR)\d+x")
-SPARE = re.compile(r"^\\?spare_")
+SPARE = re.compile(r"^\\?spare_(\d{3})_(\w+)$")
 MARGIN = 160
+
+
+def spare_free(name, pins):
+    """A spare is free while every input but CLK is on its island's tie-low net and its output is open; a used
+    spare is the cell it now is."""
+    match = SPARE.match(name)
+    if not match:
+        return False
+    low = f"spare_{match.group(1)}_low"
+    for pin, nets in pins.items():
+        if match.group(2) == "tie_low" and pin == "L":
+            if nets != [low]:
+                return False
+        elif pin in netlist.OUTPUT_PINS:
+            if nets:
+                return False
+        elif pin != "CLK" and nets != [low]:
+            return False
+    return True
 
 
 class Trace(Exception):
@@ -42,11 +61,14 @@ class Level:
                 if pin in netlist.OUTPUT_PINS:
                     for net in nets:
                         self.drivers[net] = ("cell", cell, name, pin, pins)
-        # spare flip-flops are on no chain and counted apart
+        # free spare flip-flops are on no chain and counted apart; a used one is a register like any other
         self.scan_flops = {name for cell, name, pins in module.instances
-                           if SCAN_FLOP.match(cell) and not SPARE.match(name)}
+                           if SCAN_FLOP.match(cell) and not spare_free(name, pins)}
         self.spare_flops = {name for cell, name, pins in module.instances
-                            if SCAN_FLOP.match(cell) and SPARE.match(name)}
+                            if SCAN_FLOP.match(cell) and spare_free(name, pins)}
+        self.used_spares = sorted(name for cell, name, pins in module.instances
+                                  if SPARE.match(name) and not spare_free(name, pins))
+        self.used_flops = sorted(name for name in self.scan_flops if SPARE.match(name))
         self.other_flops = {name for cell, name, pins in module.instances
                             if re.match(r"^(DFF|DHL|DLL|SDF)", cell) and not SCAN_FLOP.match(cell)}
 
@@ -274,6 +296,9 @@ def prepare(arguments):
             "on_two_chains": len(on_chains) - len(set(on_chains)),
             "spare_flops": len(level.spare_flops),
             "spares_on_chains": sorted(level.spare_flops & set(on_chains)),
+            "used_spares": level.used_spares,
+            "used_flops_off_chains": sorted(set(level.used_flops) - set(on_chains)),
+            "used_flops": len(level.used_flops),
             "other_flops": len(level.other_flops),
         }
     with open(os.path.join(arguments.work, "chains.json"), "w") as file:
@@ -363,11 +388,16 @@ def judge(arguments):
         if level["on_chains"] != level["scan_flops"]:
             misses.append(f"{name}: {level['scan_flops'] - level['on_chains']} scan flip-flops on no chain")
         if level["spares_on_chains"]:
-            print(f"{name}: spare flip-flops: {level['spare_flops']}, {len(level['spares_on_chains'])} on chains")
-            misses.append(f"{name}: {len(level['spares_on_chains'])} spare flip-flops on chains, such as "
+            print(f"{name}: free spare flip-flops: {level['spare_flops']}, {len(level['spares_on_chains'])} on chains")
+            misses.append(f"{name}: {len(level['spares_on_chains'])} free spare flip-flops on chains, such as "
                           f"{level['spares_on_chains'][0]}")
         else:
-            print(f"{name}: spare flip-flops: {level['spare_flops']}, on no chain")
+            print(f"{name}: free spare flip-flops: {level['spare_flops']}, on no chain")
+        used = level["used_spares"]
+        print(f"{name}: used spare cells: {len(used)}{' (' + ', '.join(used[:10]) + ')' if used else ''}, "
+              f"{level['used_flops']} flip-flops among them, counted as scan flip-flops")
+        for flop in level["used_flops_off_chains"]:
+            misses.append(f"{name}: used spare flip-flop {flop} is on no chain")
         if level["on_two_chains"]:
             misses.append(f"{name}: {level['on_two_chains']} flip-flops on two chains")
     for miss in misses:

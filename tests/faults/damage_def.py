@@ -121,6 +121,50 @@ def detach(text, inst, pin):
     sys.exit(f"damage_def: no connection of {inst} {pin}")
 
 
+def use_spare(text, spare, reader, reader_pin, open_output):
+    match = re.fullmatch(r"spare_(\d{3})_(\w+)", spare)
+    if not match:
+        sys.exit(f"damage_def: {spare} is no spare")
+    flop = match.group(2).startswith("flop")
+    data_pin, out_pin = ("D", "QN") if flop else ("A", "Y")
+    low = f"spare_{match.group(1)}_low"
+    start, end = section(text, "NETS")
+    body = text[start:end]
+    escaped = reader.replace("[", "\\[").replace("]", "\\]")
+    statements = body.split(";")
+    data = None
+    for index, statement in enumerate(statements):
+        head = statement.split(" + ", 1)[0]
+        if f"( {escaped} {reader_pin} )" in head or f"( {reader} {reader_pin} )" in head:
+            data = index
+    tied = [index for index, statement in enumerate(statements) if re.match(rf"\s*- {low} ", statement)]
+    if data is None or not tied:
+        sys.exit(f"damage_def: no net on {reader} {reader_pin} or no {low}")
+    if f"( {spare} {data_pin} )" not in statements[tied[0]]:
+        sys.exit(f"damage_def: {spare} {data_pin} is not on {low}")
+
+    # the spare's data input leaves the tie-low net for the reader's net
+    statements[tied[0]] = re.sub(rf"\( {spare} {data_pin} \) ?", "", statements[tied[0]], count=1)
+    statements[data] = re.sub(r"^(\s*- \S+)", rf"\1 ( {spare} {data_pin} )", statements[data], count=1)
+    added = ""
+    if open_output:
+        print(f"damage_def: {spare} {data_pin} moved from {low} to the net of {reader} {reader_pin}, "
+              f"{spare} {out_pin} left open")
+    else:
+        pin = f"( {escaped} {reader_pin} )" if f"( {escaped} {reader_pin} )" in statements[data] else \
+            f"( {reader} {reader_pin} )"
+        statements[data] = statements[data].replace(pin + " ", "", 1).replace(pin, "", 1)
+        added = f"\n    - eco_{spare}_out ( {spare} {out_pin} ) {pin} + USE SIGNAL ;"
+        print(f"damage_def: {spare} put between the net of {reader} {reader_pin} and that pin, "
+              f"its {out_pin} on eco_{spare}_out")
+    body = ";".join(statements)
+    body = body.rstrip("\n") + added + "\n"
+    text = text[:start] + body + text[end:]
+    if added:
+        text = re.sub(r"^NETS (\d+) ;", lambda found: f"NETS {int(found.group(1)) + 1} ;", text, flags=re.MULTILINE)
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -144,6 +188,12 @@ def main():
     command = commands.add_parser("unchain")
     command.add_argument("def_file")
     command.add_argument("number", type=int)
+    command = commands.add_parser("use-spare")
+    command.add_argument("def_file")
+    command.add_argument("spare")
+    command.add_argument("reader")
+    command.add_argument("pin")
+    command.add_argument("--open-output", action="store_true")
     command = commands.add_parser("detach")
     command.add_argument("def_file")
     command.add_argument("inst")
@@ -162,6 +212,8 @@ def main():
         text = remove_islands(text, arguments.x_um, arguments.y_um, arguments.radius_um)
     elif arguments.command == "unchain":
         text = unchain(text, arguments.number)
+    elif arguments.command == "use-spare":
+        text = use_spare(text, arguments.spare, arguments.reader, arguments.pin, arguments.open_output)
     else:
         text = detach(text, arguments.inst, arguments.pin)
 
