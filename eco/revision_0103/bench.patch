@@ -1,14 +1,3 @@
---- a/tb/bfp_top_tb.sv
-+++ b/tb/bfp_top_tb.sv
-@@ -8,7 +8,7 @@
-   localparam int RESET_OPTIONS = 3;
- 
-   // revision in status word 6, major in [15:8] and minor in [7:0]
--  localparam logic [15:0] EXPECTED_REVISION = 16'h0102;
-+  localparam logic [15:0] EXPECTED_REVISION = 16'h0103;
- 
-   typedef logic [63:0] key_queue_t[$];
- 
 --- a/model/bfp_model.py
 +++ b/model/bfp_model.py
 @@ -30,7 +30,7 @@
@@ -31,3 +20,23 @@
  
  
  def splitmix_rows(seed, count):
+@@ -130,7 +130,7 @@
+     tdata, tkeep, tuser, tlast = bm.status_beat(batch.status_words(0))
+     assert (tdata >> 384) & 0xFFFF == REVISION
+     assert (tdata >> 392) & 0xFF == 1
+-    assert (tdata >> 384) & 0xFF == 2
++    assert (tdata >> 384) & 0xFF == 3
+     assert tdata >> 400 == 0
+     assert (tuser, tlast) == (0x10, 1)
+     assert bm.parse_line_beat(tdata, tkeep, tuser)[6] == REVISION
+--- a/tb/bfp_top_tb.sv
++++ b/tb/bfp_top_tb.sv
+@@ -8,7 +8,7 @@
+   localparam int RESET_OPTIONS = 3;
+ 
+   // revision in status word 6, major in [15:8] and minor in [7:0]
+-  localparam logic [15:0] EXPECTED_REVISION = 16'h0102;
++  localparam logic [15:0] EXPECTED_REVISION = 16'h0103;
+ 
+   typedef logic [63:0] key_queue_t[$];
+ 
