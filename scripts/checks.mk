@@ -1,9 +1,22 @@
 # own checks of both levels, beside the sign-off command
 .PHONY: own-checks check-netlist-tile check-netlist-top check-scan-tile check-scan-top check-xcheck-tile \
 	check-xcheck-top check-slvt check-channels check-flat-timing check-ir cell-counts check-spares check-spares-tile \
-	check-spares-top check-revision
+	check-spares-top check-revision check-trunks-top flat-hold-trace
 
-CHECKS := $(BUILD)/checks
+# A metal-only ECO of the top stands in for the routed top with ECO_CHECK=NAME: its final DEF, parasitics and
+# database, its sign-off run, and its patched copy of the sources for the checks that read the top's RTL or
+# revision. The copy's own checks patches (eco/NAME/checks*.patch) change their expected values.
+ECO_CHECK ?=
+ifneq ($(ECO_CHECK),)
+ECO_CHECK_BUILD ?= $(BUILD)/eco/$(ECO_CHECK)
+CHECK_SOURCES ?= $(ECO_CHECK_BUILD)/src
+CHECK_TOP_DESIGN ?= $(ECO_CHECK_BUILD)/design.json
+CHECK_TOP_LAYOUT ?= $(ECO_CHECK_BUILD)/final/bfp_top.def
+CHECK_TOP_RESULTS ?= $(ECO_CHECK_BUILD)/flow/results/asap7/bfp_top/base
+CHECK_TOP_REPORT ?= $(SIGNOFF_OUT)/eco_$(ECO_CHECK)/report.json
+CHECK_TOP_VARIANT ?= $(ECO_CHECK)
+endif
+CHECKS ?= $(BUILD)/checks$(if $(ECO_CHECK),/eco_$(ECO_CHECK))
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # limits: SLVT share in percent, channel width in um, static drop of both levels at SS in mV (2% of 0.63 V),
@@ -23,12 +36,22 @@ CHECK_TILE_LEF ?= $(BUILD)/bfp_tile/views/bfp_tile.lef
 CHECK_TILE_LIB ?= $(BUILD)/bfp_tile/views/bfp_tile_slow.lib
 CHECK_TILE_SPEF ?= $(TILE_RESULTS)/6_final.spef
 CHECK_TOP_LAYOUT ?= $(BUILD)/bfp_top/final/bfp_top.def
+CHECK_TOP_RESULTS ?= $(TOP_RESULTS)
 CHECK_TOP_SPEF_KIND ?= extracted
-CHECK_TOP_SPEF ?= $(if $(filter estimate,$(CHECK_TOP_SPEF_KIND)),$(CHECKS)/bfp_top/bfp_top_estimate.spef,$(TOP_RESULTS)/6_final.spef)
+CHECK_TOP_SPEF ?= $(if $(filter estimate,$(CHECK_TOP_SPEF_KIND)),$(CHECKS)/bfp_top/bfp_top_estimate.spef,$(CHECK_TOP_RESULTS)/6_final.spef)
 CHECK_TOP_EXISTS := $(wildcard $(CHECK_TOP_LAYOUT))
 
+# sources of the top's RTL checks, its sign-off report, and its synthesis and placement
+CHECK_SOURCES ?= .
+CHECK_TOP_DESIGN ?= designs/bfp_top.json
+CHECK_TOP_RTL = $(if $(wildcard $(CHECK_TOP_DESIGN)),$(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECK_TOP_DESIGN)'))['files']))"))
+CHECK_TILE_REPORT ?= $(SIGNOFF_OUT)/bfp_tile/report.json
+CHECK_TOP_REPORT ?= $(SIGNOFF_OUT)/bfp_top/report.json
+CHECK_TOP_SYNTH ?= $(BUILD)/bfp_top/synth
+CHECK_TOP_PLACED ?= $(TOP_RESULTS)
+
 own-checks: check-scan-tile check-scan-top check-xcheck-tile check-xcheck-top check-slvt check-channels \
-	check-flat-timing check-ir cell-counts check-spares check-revision
+	check-flat-timing check-ir cell-counts check-spares check-revision check-trunks-top
 
 # netlists of the layouts, written by the router without fill, decap and tap cells
 check-netlist-tile:
@@ -69,22 +92,23 @@ check-spares-top:
 # revision field of the top: one tie of each pair read, up to its bit of the output register, the pair side by side
 check-revision: check-netlist-top
 	python3 scripts/revision_nets.py --netlist $(CHECKS)/bfp_top/bfp_top.v --def $(CHECK_TOP_LAYOUT) \
-		$(addprefix --lef ,$(CHECK_CELL_LEFS)) --package rtl/bfp_revision_pkg.sv
+		$(addprefix --lef ,$(CHECK_CELL_LEFS)) --package $(CHECK_SOURCES)/rtl/bfp_revision_pkg.sv
 
 # four-state run of the RTL from all X through a reset of the minimum length
-# $(call xcheck,LEVEL,SOURCES)
+# $(call xcheck,LEVEL,SOURCES,ROOT): ROOT holds the models and the testbench
 XCHECK_MODELS := macros/fakeram_256x64.sv macros/fakeregfile_64x64.sv tb/models/ICGx1_ASAP7_75t_R.sv \
 	tb/models/TIEHIx1_ASAP7_75t_R.sv tb/models/TIELOx1_ASAP7_75t_R.sv
 xcheck = test -n "$(strip $(2))" || { echo "xcheck: no RTL sources of the $(1)"; exit 1; }; \
-	mkdir -p $(CHECKS)/xcheck_$(1) && printf '%s\n' $(2) $(XCHECK_MODELS) scripts/xcheck_$(1)_tb.sv > $(CHECKS)/xcheck_$(1)/files.f && \
+	mkdir -p $(CHECKS)/xcheck_$(1) && \
+	printf '%s\n' $(2) $(addprefix $(3)/,$(XCHECK_MODELS) scripts/xcheck_$(1)_tb.sv) > $(CHECKS)/xcheck_$(1)/files.f && \
 	status=0 && { $(call simulate,$(CHECKS)/xcheck_$(1)/files.f,xcheck_$(1)_tb,1) > $(CHECKS)/xcheck_$(1)/simulation.log 2>&1 \
 		|| status=$$?; } && \
 	{ grep "xcheck:" $(CHECKS)/xcheck_$(1)/simulation.log || true; } && \
 	test $$status -eq 0 && grep -q "^xcheck: end" $(CHECKS)/xcheck_$(1)/simulation.log
 check-xcheck-tile:
-	$(call xcheck,tile,$(TILE_RTL))
+	$(call xcheck,tile,$(TILE_RTL),.)
 check-xcheck-top:
-	$(call xcheck,top,$(TOP_RTL))
+	$(call xcheck,top,$(CHECK_TOP_RTL),$(CHECK_SOURCES))
 
 # SLVT share of each level and of the block of eight tiles and the top
 check-slvt:
@@ -140,29 +164,51 @@ $(CHECKS)/flat/aged_flat.rpt: check-netlist-tile check-netlist-top FORCE
 
 # static drop of the tile and of the top, from their sign-off runs
 check-ir:
-	python3 scripts/ir_sum.py --tile-report $(SIGNOFF_OUT)/bfp_tile/report.json --top-report $(SIGNOFF_OUT)/bfp_top/report.json \
+	python3 scripts/ir_sum.py --tile-report $(CHECK_TILE_REPORT) --top-report $(CHECK_TOP_REPORT) \
+		$(if $(CHECK_TOP_VARIANT),--top-variant $(CHECK_TOP_VARIANT)) \
 		--tile-limits signoff/bfp_tile.limits.toml --top-limits signoff/bfp_top.limits.toml --corner SS --limit $(IR_SUM_LIMIT)
 
 # cells of both levels at synthesis, placement and the final layout beside the estimates, and the top's
 # cells by unit in its synthesized and final netlists (a report: the estimates are no limits)
+# Each level's stages are read in a work folder of the checks that links its placed and final databases,
+# which an ECO takes from two builds.
 CELL_LIBERTY := $(CHECK_PLATFORM)/lib/NLDM
+CHECK_TILE_PLACED ?= $(TILE_RESULTS)
+CHECK_TILE_RESULTS ?= $(TILE_RESULTS)
+cell_work = $(CHECKS)/cells/$(1)_work
+# $(call cell_links,LEVEL,PLACED,FINAL)
+cell_links = rm -rf $(call cell_work,$(1)) && mkdir -p $(call layout_results,$(1),$(call cell_work,$(1))) && \
+	for file in 3_place.odb 3_place.sdc; do ln -s $(abspath $(2))/$$file $(call layout_results,$(1),$(call cell_work,$(1)))/; done && \
+	for file in 6_final.odb 6_final.sdc; do ln -s $(abspath $(3))/$$file $(call layout_results,$(1),$(call cell_work,$(1)))/; done
 cell-counts: check-netlist-top
 	mkdir -p $(CHECKS)/cells
+	$(call cell_links,bfp_tile,$(CHECK_TILE_PLACED),$(CHECK_TILE_RESULTS))
+	$(call cell_links,bfp_top,$(CHECK_TOP_PLACED),$(CHECK_TOP_RESULTS))
 	for stage in 3_place 6_final; do \
-		CELLS_STAGE=$$stage $(call layout_script,bfp_tile,$(TILE_WORK),scripts/layout_cells.tcl) \
+		CELLS_STAGE=$$stage $(call layout_script,bfp_tile,$(abspath $(call cell_work,bfp_tile)),scripts/layout_cells.tcl) \
 			> $(CHECKS)/cells/bfp_tile_$$stage.log 2>&1 || { tail -20 $(CHECKS)/cells/bfp_tile_$$stage.log; exit 1; }; \
-		CELLS_STAGE=$$stage $(call layout_script,bfp_top,$(abspath $(TOP_WORK)),scripts/layout_cells.tcl) \
+		CELLS_STAGE=$$stage $(call layout_script,bfp_top,$(abspath $(call cell_work,bfp_top)),scripts/layout_cells.tcl) \
 			TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) \
 			> $(CHECKS)/cells/bfp_top_$$stage.log 2>&1 || { tail -20 $(CHECKS)/cells/bfp_top_$$stage.log; exit 1; }; \
 	done
-	python3 scripts/cell_counts.py --tile-synth $(BUILD)/bfp_tile/synth/synth.log --top-synth $(BUILD)/bfp_top/synth/synth.log \
+	python3 scripts/cell_counts.py --tile-synth $(BUILD)/bfp_tile/synth/synth.log --top-synth $(CHECK_TOP_SYNTH)/synth.log \
 		$(foreach level,bfp_tile bfp_top,$(foreach stage,3_place 6_final,--layout-log $(CHECKS)/cells/$(level)_$(stage).log)) \
 		> $(CHECKS)/cells/counts.rpt
-	python3 scripts/cell_breakdown.py --netlist $(BUILD)/bfp_top/synth/bfp_top.v --liberty-dir $(CELL_LIBERTY) \
+	python3 scripts/cell_breakdown.py --netlist $(CHECK_TOP_SYNTH)/bfp_top.v --liberty-dir $(CELL_LIBERTY) \
 		> $(CHECKS)/cells/bfp_top_synth_units.rpt
 	python3 scripts/cell_breakdown.py --netlist $(CHECKS)/bfp_top/bfp_top.v --liberty-dir $(CELL_LIBERTY) \
 		> $(CHECKS)/cells/bfp_top_final_units.rpt
 	cat $(CHECKS)/cells/counts.rpt $(CHECKS)/cells/bfp_top_synth_units.rpt $(CHECKS)/cells/bfp_top_final_units.rpt
+
+# clock wire by layer on the top's final DEF, trunks held to the long-life file's floor
+check-trunks-top:
+	mkdir -p $(CHECKS)/trunks
+	rm -f $(CHECKS)/trunks/bfp_top.rpt
+	TRUNK_DESIGN=$(abspath $(CHECK_TOP_LAYOUT)) TRUNK_REPORT=$(abspath $(CHECKS)/trunks/bfp_top.rpt) \
+		$(call layout_script,bfp_top,$(abspath $(CHECKS)/trunks/work),scripts/clock_trunk_layers.tcl) \
+		TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) > $(CHECKS)/trunks/bfp_top.log 2>&1 \
+		|| { tail -20 $(CHECKS)/trunks/bfp_top.log; exit 1; }
+	cat $(CHECKS)/trunks/bfp_top.rpt
 
 # hold slack of the tile's endpoints at the repairing stage (4_cts) against sign-off's netlist and parasitics at FF
 hold-margin: check-netlist-tile
@@ -176,3 +222,13 @@ hold-margin: check-netlist-tile
 	test -s $(CHECKS)/hold/signoff.rpt || { tail -5 $(CHECKS)/hold/signoff.log; exit 1; }
 	python3 scripts/hold_margin.py --stage $(CHECKS)/hold/stage.rpt --signoff $(CHECKS)/hold/signoff.rpt \
 		--margin-ps $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/bfp_tile/config.mk) | tee $(CHECKS)/hold/margin.rpt
+
+# worst hold endpoints of flat timing at FF, with both clock paths through both levels, and the endpoints
+# named in TRACE_PINS
+flat-hold-trace: check-netlist-tile check-netlist-top
+	mkdir -p $(CHECKS)/flat
+	FLAT_MODE=func FLAT_CORNER=FF FLAT_REPORT=$(CHECKS)/flat/trace_func_FF.rpt TRACE_REPORT=$(CHECKS)/flat/hold_trace.rpt \
+		FLAT_TILE_NETLIST=$(CHECKS)/bfp_tile/bfp_tile.v FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
+		FLAT_TOP_NETLIST=$(CHECKS)/bfp_top/bfp_top.v FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) TRACE_PINS='$(TRACE_PINS)' \
+		$(call timing_run,scripts/hold_trace.tcl,$(CHECKS)/flat/hold_trace.log) || { tail -5 $(CHECKS)/flat/hold_trace.log; exit 1; }
+	grep -A3 "^Endpoint" $(CHECKS)/flat/hold_trace.rpt | head -12

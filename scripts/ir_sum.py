@@ -18,7 +18,7 @@ def corner_of(limits):
     return corner
 
 
-def drop_of(report, name):
+def drop_of(report, name, variant=None):
     """The worst static drop of a sign-off run, the state of its ir check and the drop of each rail."""
     if not os.path.isfile(report):
         raise LookupError(f"no sign-off report {report} for {name}")
@@ -26,8 +26,9 @@ def drop_of(report, name):
         data = json.load(open(report))
     except json.JSONDecodeError as error:
         raise SystemExit(f"ir_sum: {report} is no JSON report ({error})")
-    if data.get("name") != name:
-        raise SystemExit(f"ir_sum: {report} is the report of {data.get('name')}, not {name}")
+    expected = f"{name}-{variant}" if variant else name
+    if data.get("name") != expected:
+        raise SystemExit(f"ir_sum: {report} is the report of {data.get('name')}, not {expected}")
     if "ir" in data.get("not_run", []):
         raise LookupError(f"the ir check did not run in {report}")
     check = data.get("checks", {}).get("ir")
@@ -53,6 +54,7 @@ def main():
     parser.add_argument("--top-limits", required=True)
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--limit", type=float, required=True, help="mV")
+    parser.add_argument("--top-variant", help="the top's report is that of this variant, bfp_top-VARIANT")
     arguments = parser.parse_args()
 
     misses = []
@@ -66,7 +68,7 @@ def main():
     print(f"{'level':<10} {'drop mV':>8}  ir check  rails")
     for name, report in (("bfp_tile", arguments.tile_report), ("bfp_top", arguments.top_report)):
         try:
-            drops[name] = drop_of(report, name)
+            drops[name] = drop_of(report, name, arguments.top_variant if name == "bfp_top" else None)
         except LookupError as error:
             misses.append(str(error))
             continue
