@@ -112,3 +112,14 @@ if {[llength $readers] == 0} { eco_fail "no reader on $low" }
 foreach reader $readers {
     eco_connect $reader $high
 }
+
+# hold of the first flop of chain 34 from its scan input port, the thinnest margin of flat timing at FF in
+# release 1.2 (+0.57 ps): a spare buffer goes in front of its scan input
+set register {g_stage[6].u_stage.tile_in_data_n[85]$_DFF_P_}
+set scan_net [[[eco_pin $register/SI] getNet] getName]
+lassign [eco_location $register] x y
+set delay [eco_spare buf_small $x $y]
+eco_new_net eco_scan_in_34
+eco_connect $delay/A $scan_net
+eco_connect $delay/Y eco_scan_in_34
+eco_connect $register/SI eco_scan_in_34

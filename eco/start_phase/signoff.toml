@@ -22,8 +22,8 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the patch list: 23 nets routed again (build/eco/start_phase/layout/nets.txt) and two left with one pin and
+# the patch list: 26 nets routed again (build/eco/start_phase/layout/nets.txt) and two left with one pin and
 # no wiring, the output register's old data net and revision bit 0's tie-low net
 [[goal]]
 figure = "nets_rerouted"
-max = 25
+max = 28
