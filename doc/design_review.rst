@@ -216,3 +216,90 @@ sound.
      - Both ties of every pair and the bit's net are dont_touch from synthesis on.
      - a check of the final netlist that each revision net runs from its pair to the output register's logic, seen to
        fail once, and the top's trial ECO, which flips bit 0 in metal only
+
+Functional change in metal only (release 1.3)
+---------------------------------------------
+
+Release 1.3 reports the phase in which each batch began in status word 5 bit 2 and raises the revision to 0x0103,
+made in the top's metal only on the base of release 1.2. Its plan was reviewed against the requirements, with the
+status and output RTL, the spare islands, the ECO stage and the top's scan chains of release 1.2 as the facts. The
+review found R19 to R23, each fixed in the plan as the table gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - The plan loaded the start-phase register from the registered phase. When a FLUSH pair is taken at cycle ``f``
+       and a BUILD pair at ``f + 1``, ``event_flush`` is high at ``f + 1`` and ``flush_seen`` at ``f + 2``, when the
+       dispatcher's ``phase_build`` is already 1, so a batch that began in PROBE would report BUILD. Loaded from
+       ``status_phase_build`` instead, the register would be one flush late. Equivalence checking can't find either,
+       because the RTL patch and the ECO make the same choice.
+     - high
+     - ``start_build`` is loaded on the ``flush_seen`` cycle with ``phase_seen``, the sample that status word 5 bit 0
+       takes.
+     - top bench cases with a BUILD pair and with a PROBE pair on the beat right after a FLUSH pair, bit 2 checked
+       against the bench's record of each batch on every status beat (``+test=status``). The fault patch
+       ``eco/start_phase/faults/start_from_phase_build.patch`` fails both (``start phase bit 1, expected 0`` and
+       ``start phase bit 0, expected 1``)
+   * - R20
+     - At SS an x1 spare (``AOI22x1``, ``NAND2x1``, the ``QN`` of ``SDFHx1``) reaches the 80 ps slew limit near 4.5
+       to 5 fF, about 25 um of wire with its pin loads, while a top island is only bound to lie within 40 um of every
+       cell. A spare AOI22 35 um from the output register's gate, or a spare flip-flop's ``QN`` driving its mux, the
+       output gate and a 20 um scan link, reaches about 100 ps and fails sign-off ``electrical``. After the masks no
+       cell can be added or resized.
+     - medium-high
+     - An x1 spare gate or spare flip-flop drives at most about 10 um of wire. A longer net, a scan link included,
+       goes through a spare ``INVx4`` or ``BUFx4`` of the same island, and the ECO stage reports the slew of every
+       touched net at SS and FF.
+     - the ECO stage's slew report on every touched net (all under 80 ps at SS, worst 66.0 ps on
+       ``eco_start_q_n``), and sign-off ``electrical`` of ``bfp_top-start_phase``
+   * - R21
+     - Run as they stood on the changed top, two own checks fail. The revision-net check reads the main tree's
+       package (0x0102) and reports bit 0's tie-high as wrong, and the four-state reset check simulates the main
+       tree's RTL and expects revision 0x0102.
+     - medium
+     - The own checks of the changed top take the patched copy's package, RTL, DEF and SPEF, and their expected
+       values are changed by a patch in ``eco/start_phase/``.
+     - ``make check-revision ECO_CHECK=start_phase`` and ``make check-xcheck-top ECO_CHECK=start_phase``, which read
+       the patched copy. Seen to fail on the 1.2 value: the 1.3 layout against the 1.2 package gives ``bit 0:
+       tie_high is read, but bit 0 of REVISION is 0``, and the 1.3 RTL against the 1.2 expectation ``xcheck: revision
+       0103, not 0102``
+   * - R22
+     - The nearest scan chain to the islands can be fabric chain 37, in the feedthrough's fence beside the output
+       logic. That puts ``core_clk`` flip-flops on a ``fabric_clk`` chain unseen, because sign-off does not search
+       the shift mode for crossings and the shift test toggles both clocks together. It can also be a tile chain's
+       link between its port gate and the tile pin, which makes the tile's ``scan_in`` toggle in functional mode.
+     - medium
+     - The two spare flip-flops are cut into one link between two top flip-flops of a ``core_clk`` chain (32 to 35),
+       within R20's slew rule. Chain 35 is cut between ``u_status.build_low[11]`` and ``u_status.build_low[10]``.
+     - the scan shift test through every chain of the 1.3 top, with chain 35 at 1,668 flip-flops (1,666 in release
+       1.2) and ``start_build`` and ``status_start_build`` 840th and 841st from ``scan_in[35]``
+   * - R23
+     - A batch that begins in PROBE, changes to BUILD and goes back to PROBE before its flush shows bits 0 and 2
+       equal, although the plan said that a change of phase shows as the two bits differing.
+     - low
+     - The bits are specified to differ when a batch ended in another phase than it began. A batch that went back
+       shows equal bits, and words 1 and 4 then count tuples of both kinds.
+     - a top bench case of a batch that changes phase and goes back
+
+The review also worked the first batch after reset (bit 2 reads 0), a core reset in the middle of a batch (both
+registers cleared), back-to-back flushes (the next flush waits until the status beat has left) and a stalled status
+beat (the ended batch's register holds), and found them sound. It found the island mix sufficient, with both
+registers on the gates of one island and the select of the output bit on a second island. Hold at FF on the new paths,
+from the ungated spare flip-flops into the output register and on the new scan links, depended on the clock arrival
+at the routed spares and could not be judged from the plan. The ECO stage has measured it on the routed top since.
+The worst hold slack through a touched net is 24.3 ps (net ``_04532_``, at ``u_status.status_builds_low[11]``), and
+the new scan link into ``spare_011_flop_0/SI`` has 26.8 ps.
+
+The thinnest hold margin of flat timing at FF in release 1.2 (+0.57 ps) was traced for this release. It is the
+first flip-flop of chain 34, ``g_stage[6].u_stage.tile_in_data_n[85]``, fed from ``scan_in[34]`` through three
+buffers. The port's input delay counts from the register nearest the mean clock arrival. Flat timing takes that
+mean over every ``core_clk`` register, most of them inside the tiles, and so counts from a tile register that the
+clock reaches at 325.5 ps, while the top's sign-off counts from a top register reached about 9 ps later, and reads
++3.7 ps. The ECO puts the spare ``BUFx2`` of island 013, 11 um away, in front of the flip-flop's scan input.

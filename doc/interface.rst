@@ -207,11 +207,12 @@ or reset, kept in 32 bits (modulo 2\ :sup:`32`) and zero-extended.
      - build keys accepted in the batch, each key counted once
    * - 5
      - ``[383:320]``
-     - flags, bit 0 set when the phase is BUILD at the flush, bit 1 set when a control pair of the batch mismatched
+     - flags, bit 0 set when the phase is BUILD at the flush, bit 1 set when a control pair of the batch mismatched,
+       bit 2 set when the batch began in the BUILD phase
    * - 6
      - ``[399:384]``
-     - revision, the major number in the word's bits ``[15:8]`` and the minor number in ``[7:0]``, ``16'h0102`` in
-       release 1.2
+     - revision, the major number in the word's bits ``[15:8]`` and the minor number in ``[7:0]``, ``16'h0103`` in
+       release 1.3
    * - 6
      - ``[447:400]``
      - zero
@@ -219,10 +220,19 @@ or reset, kept in 32 bits (modulo 2\ :sup:`32`) and zero-extended.
      - ``[511:448]``
      - zero
 
-The revision is a constant of the design and is the same on every status beat. The number of lines in a batch
-depends on how the dispatcher spread the probe tuples over the tiles, so word 3 can only be compared with the lines
-counted at the port. With ``n`` survivors in a partition it lies between ``ceil(n / 4)`` and
-``floor((n + 3 * min(8, n)) / 4)`` lines for that partition.
+A batch begins at a core reset, in the PROBE phase, or at the flush that ended the batch before it. FLUSH does not
+change the phase, so the phase that a flush finds is the phase in which the next batch begins, and the first batch
+after a core reset reports bit 2 as 0. Bits 0 and 2 of word 5 differ when the batch ended in another phase than it
+began. A batch that changed phase and went back before its flush shows them equal, and words 1 and 4 can then both
+be non-zero.
+
+The revision is a constant of the design and is the same on every status beat. Release 1.2 reports bit 2 of word 5
+as 0 on every status beat and the revision as ``16'h0102``. Every other bit of the status beat, and every line, is
+the same in both releases.
+
+The number of lines in a batch depends on how the dispatcher spread the probe tuples over the tiles, so word 3 can
+only be compared with the lines counted at the port. With ``n`` survivors in a partition it lies between
+``ceil(n / 4)`` and ``floor((n + 3 * min(8, n)) / 4)`` lines for that partition.
 
 Feedthrough and scan
 --------------------
@@ -438,6 +448,12 @@ Control state
      - PROBE
      - BUILD and PROBE pairs (not by FLUSH)
      - status word 5 bit 0
+   * - start phase
+     - 1
+     - top
+     - PROBE
+     - every FLUSH, which loads the phase then in force
+     - status word 5 bit 2 of the batch's status beat
    * - batch number
      - 32
      - top

@@ -342,3 +342,30 @@ outside the repository.
      - The sign-off endpoint report of the 1.2 tile with ``g_bank[0].bank.ram.ram/addr_in[3]`` set to -3.0 ps:
        sign-off 15.4 ps below the repairing stage against the margin of 8 ps, ``MISS hold_margin``, status 1. On the
        clean report the largest difference is 6.7 ps over the 173 endpoints within 13 ps at the stage.
+   * - ``revision_nets.py`` on the 1.3 top
+     - The 1.3 layout against the 1.2 package (``0x0102``): ``bit 0: tie_high is read, but bit 0 of REVISION is 0``,
+       and the 1.2 layout against the 1.3 package: ``tie_low is read``, each status 1.
+   * - ``xcheck_top_tb.sv`` on the 1.3 top
+     - The patched RTL of release 1.3 with the testbench's 1.2 expectation: ``xcheck: revision 0103, not 0102``,
+       status 1.
+   * - ``eco_report.py``
+     - A net table with one touched net's slew raised to 90 ps at SS: ``MISS ... slew 90.0 ps at SS, over 80 ps``,
+       status 1, and a proof log without a verdict: ``equivalence with the patched RTL: NOT proved``, status 1.
+   * - ``eco_masks.py``
+     - The 1.3 top's DEF with one special wire of the grid moved: ``the special nets differ between the base and the
+       ECO``, status 1.
+
+The release's top bench checks status word 5 bit 2 with two fault patches in ``eco/start_phase/faults/``, each
+applied on top of the release's RTL patch. Loading ``start_build`` from the dispatcher's ``phase_build`` fails the
+two cases with a phase pair right after a flush pair (``start phase bit 1, expected 0`` and ``start phase bit 0,
+expected 1``). Copying bit 0 into bit 2 fails the cases that change phase within a batch.
+
+Checks of an ECO's top
+----------------------
+
+``ECO_CHECK=NAME`` points the checks of the top at the metal-only ECO in ``build/eco/NAME``: its final DEF,
+parasitics and database, its sign-off report, and its patched copy of the sources, whose ``checks.patch`` changes
+the expected values (the revision of the four-state reset check). ``make signoff`` runs ``own-checks
+ECO_CHECK=start_phase`` for release 1.3, into ``build/checks/eco_start_phase``. ``check-trunks-top`` gives the top's
+clock wire by layer from its final DEF, and ``flat-hold-trace`` reports the worst hold paths of flat timing at FF
+with both clock paths through both levels, and the endpoints that ``TRACE_PINS`` names.
