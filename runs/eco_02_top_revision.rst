@@ -64,3 +64,8 @@ The whole sign-off of the configuration, with ``--record``, then gave SIGNOFF PA
 
 Its sign-off figures equal the base's (setup +38.6 ps at SS, hold +3.7 ps at FF, cell area 8,445.3 um2, 549.28 mW),
 but for the synthesized count of the patched RTL (20,637 against the base's 20,644); the layout keeps every cell.
+
+Release 1.3 takes the step that this trial rehearsed: its ECO ``start_phase`` moves bit 0's readers from the tie-low
+to the tie-high in the same way, beside its change of function, and ships revision 0x0103. The trial stays as a
+rehearsal of the stage on the 1.2 top. Its model patch now also sets the minor number that the model's own test
+expects (3), which the first version left at 2, so that the patched model's test passes.
