@@ -53,3 +53,17 @@ bfp_top-revision_0103,setup_slack_ns,0.038558
 bfp_top-revision_0103,synth_cells,20637
 bfp_top-revision_0103,timed_endpoints,34742
 bfp_top-revision_0103,wire_length_um,1.12323e+06
+bfp_top-start_phase,bench_block_tuples_per_cycle,8
+bfp_top-start_phase,cell_area_um2,8445.28
+bfp_top-start_phase,core_area_um2,246633
+bfp_top-start_phase,die_area_um2,248989
+bfp_top-start_phase,excepted_endpoints,8
+bfp_top-start_phase,exceptions,5
+bfp_top-start_phase,hold_slack_ns,0.005509
+bfp_top-start_phase,max_delays_ns,12.111
+bfp_top-start_phase,period_ns,1
+bfp_top-start_phase,power_mw,549.282
+bfp_top-start_phase,setup_slack_ns,0.038558
+bfp_top-start_phase,synth_cells,20572
+bfp_top-start_phase,timed_endpoints,34750
+bfp_top-start_phase,wire_length_um,1.12346e+06
