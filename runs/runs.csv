@@ -102,3 +102,6 @@ signoff_top_09,bfp_top,sign-off,38.6,0.0,3.7,0,0,8445.3,d4a81d5,make release fro
 release_04,both,release,,,,,,,d4a81d5,make release from a fresh clone in 108 min: own checks pass; views written and tried; release_tile_03 SIGNOFF PASS (30 checks) and release_top_03 SIGNOFF PASS (31 checks) with the release bars
 eco_05,bfp_top,eco,27.9,0.0,5.9,,0,8445.3,7c451e0,start_phase on the 1.2 top: 12 spares (islands 011 002 013); 26 nets routed and 2 left without wire; masks V1 to M7; equivalence with the patched RTL proved
 signoff_top_10,bfp_top,sign-off,38.6,0.0,5.5,0,0,8445.3,7c451e0,bfp_top-start_phase on the main build with --record: SIGNOFF PASS (30 checks); frozen 4 of 4; nets_rerouted 28 of 28; 549.28 mW
+signoff_tile_12,bfp_tile,sign-off,31.1,0.0,5.6,0,0,3967.0,908a7c1,make release from a fresh clone (release 1.3): SIGNOFF PASS (30 checks); DEF identical (cba94303)
+signoff_top_11,bfp_top,sign-off,38.6,0.0,5.5,0,0,8445.3,908a7c1,make release from a fresh clone (release 1.3): bfp_top-start_phase SIGNOFF PASS (31 checks); ECO DEF identical to the main build (7e243894); base DEF 1a3f2522
+release_05,both,release,,,,,,,908a7c1,make release from a fresh clone in 138 min: own checks pass on the tile and the 1.3 top; views from the ECO written and tried; release_tile_04 SIGNOFF PASS (30 checks) and release_top_04 SIGNOFF PASS (31 checks) with the release bars

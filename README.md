@@ -9,10 +9,121 @@ tiles (`bfp_tile`, instances `u_tile0` to `u_tile7`) under one top (`bfp_top`).
 
 ![Routed top](runs/pictures/bfp_top.png)
 
-The routed top of the release 1.2 run (run release_top_03, commit d4a81d5): eight tiles of 124.09 x 167.40 um in two rows
-of four around the central spine on a die of 552.20 x 450.90 um, the row streams entering on the west edge, the line
-output leaving on the east, the clocks entering at the north edge and the scan ports on the south. The routed tile of
-the same run is in `runs/pictures/bfp_tile.png`.
+The routed top of release 1.3 (run release_05, commit 908a7c1, DEF MD5 7e243894): eight tiles of 124.09 x 167.40 um
+in two rows of four around the central spine on a die of 552.20 x 450.90 um, the row streams entering on the west
+edge, the line output leaving on the east, the clocks entering at the north edge and the scan ports on the south. It
+differs from release 1.2's only in the metal of a few nets. The routed tile (release 1.2's, unchanged) is in
+`runs/pictures/bfp_tile.png`.
+
+## Release 1.3
+
+Release 1.3 is commit 908a7c1. It is the first change made on the 1.2 base after its masks, a change of function
+made in the top's metal and via layers only: status word 5 bit 2 (`m_line_tdata[322]`) reports the phase in which
+the batch began, and the revision in word 6 reads 0x0103 (*Novelda-BFP interface*, section Line output). The tile,
+and the top's base layers, pins, outline and ports, are those of release 1.2. The top that ships is the metal-only
+ECO `start_phase` on the routed 1.2 top, signed off as the configuration `bfp_top-start_phase`.
+
+`make release` from a fresh clone of 908a7c1, with an empty build folder and an empty home folder, rebuilt both
+levels of release 1.2 and the ECO in 138 minutes, gave the tile and `bfp_top-start_phase` SIGNOFF PASS (runs
+signoff_tile_12 and signoff_top_11, 30 and 31 checks), passed every own check on the tile and the 1.3 top, wrote
+the hand-off views with the top's from the ECO's database and tried them, and gave both SIGNOFF PASS again with the
+release bars (runs release_tile_04 and release_top_04). The variant's `[frozen]` table reports no change to the base
+layers, pins, outline and ports of the 1.2 top, and its goals no cell added, no cell moved and 28 of at most 28 nets
+rerouted. Its routed DEFs are byte-identical to the main build's: the tile (cba94303) and the base top (1a3f2522)
+are release 1.2's, so the base top's sign-off of release 1.2 (runs signoff_top_09 and release_top_03) stands for
+the layout under the ECO, and the 1.3 top is 7e243894. The record is `runs/release_05.rst`, the stage's run record
+`runs/eco_05_start_phase.rst`; the verdict lines, the stage's report and the top's clock wire are in
+`runs/excerpts/`. The commits after 908a7c1 add records, this README, excerpts and the picture; they change no input
+of the layouts and no figure that sign-off compares. `signoff/pending` holds no item.
+
+The main tree's `rtl/`, `tb/` and `model/` stay those of release 1.2, so that `make top` still builds the 1.2 base that
+the ECO starts from. Release 1.3's changes of the RTL, the model, the top bench and the own checks' expected values
+are patches in `eco/start_phase/`, which `make eco-top ECO=start_phase` applies to a copy under
+`build/eco/start_phase/src`. The stage then synthesizes the copy, maps the new logic onto spare cells of the routed
+1.2 top (`eco/start_phase/eco.tcl`), routes the touched nets with every other net held, splices their wiring back,
+writes the layout, proves the new netlist equal to the patched RTL and writes its report (run record eco_05).
+`make signoff` builds every level and the ECO, runs the whole sign-off of the tile and of `bfp_top-start_phase` and
+the own checks on the tile and the ECO's top (`ECO_CHECK=start_phase`), and `make release` adds the hand-off views,
+the top's written from the ECO's database, and both runs again with the release bars. The base top's own sign-off of
+release 1.2 stands for the layout under the ECO, whose DEF is byte-identical to release 1.2's (MD5 1a3f2522), and is
+not run again (`make signoff-base` runs it). Release 1.2 stays buildable: `make signoff-1.2`, `make release-1.2` and
+`make views-1.2` build, sign off and hand off the routed 1.2 top as before, at this commit or at d4a81d5.
+
+What changed against release 1.2:
+
+- The function: two registers in the status logic on `core_clk`, each with a synchronous reset and loaded on the
+  flush event, hold the phase in which the open batch began (`start_build`, from `phase_seen`, the sample that bit 0
+  takes) and the start phase of the ended batch for its status beat (`status_start_build`), which is selected into
+  bit 322 (*Novelda-BFP specification*, section Start phase). Every other status bit and every line is as in 1.2.
+- The revision: bit 0's readers move from its tie-low to the tie-high beside it, as the trial `revision_0103`
+  rehearsed.
+- The layout: 12 spare cells of islands 011, 002 and 013 are connected, two of them spare flip-flops that join scan
+  chain 35 between `u_status.build_low[11]` and `u_status.build_low[10]` (1,668 flip-flops, from 1,666). The gate that
+  drove bit 322's output register (`_28851_`) stays in place with its output open. A spare `BUFx2` of island 013
+  delays the scan input of chain 34's first flip-flop, the endpoint of flat timing's thinnest hold margin in 1.2.
+- The masks: 26 nets are routed again and two lose their wiring (28 of at most 28 rerouted). The change rewrites
+  V1 to M7. M1, V7 to M9 and every base layer are those of release 1.2. The `[frozen]` table of the configuration
+  reports base layers, pins, outline and ports unchanged, no cell added and no cell moved.
+- Own checks and counts tell used spares from free ones by their connections, and run on the ECO's layout and patched
+  sources.
+
+| Figure (sign-off unless named) | Goal | Top 1.2 | Top 1.3 |
+|---|---|---|---|
+| Final cells (`placed_cells`), the top's own | <= 55,000 | 50,771 | 50,771 |
+| Registers, hold buffers (`make cell-counts`) | hold buffers <= 4,000 | 7,706, 3,433 | 7,708, 3,433 |
+| Spare cells, free and used | | 1,275 free | 1,263 free, 12 used |
+| Used spares by kind | | | 2 `SDFHx1`, 3 `INVx2`, 2 `NAND2x1`, `AOI22x1`, 2 `OAI22x1`, `BUFx4`, `BUFx2` |
+| Worst distance of a cell to an island (`make check-spares`) | <= 40 um | 33.3 um | 33.3 um |
+| Cell area (`cell_area_um2`) | <= 8,500 um2 | 8,445.3 um2 | 8,445.3 um2 |
+| Synthesized cells of the top's RTL | | 20,644 | 20,572 |
+| Power at the workload (`power_mw`, with the tiles) | | 549.28 mW | 549.28 mW |
+| Worst setup at SS, aged | slack >= 0 | +38.6 ps | +38.6 ps |
+| Worst hold at FF | slack >= 0 | +3.7 ps | +5.5 ps |
+| Clock skew, port skew | port skew <= 50 ps | 61.2 ps, 45.3 ps | 61.2 ps, 45.3 ps |
+| Static IR drop at SS, worse rail | 1.4% | 0.618% | 0.618% |
+| Flat timing, func SS setup and hold | slack >= 0 | +22.67 ps, +11.83 ps | +22.67 ps, +20.64 ps |
+| Flat timing, func FF hold | slack >= 0 | +0.57 ps | +4.84 ps |
+| Flat timing, shift FF hold | slack >= 0 | +3.98 ps | +5.53 ps |
+| Flat timing, aged setup (tile, top, flat) | slack >= 0 | +13.81, +23.60, +13.81 ps | +13.81, +23.60, +13.81 ps |
+| Skew through both levels at SS, core and fabric | | 74.1 ps, 51.6 ps | 74.1 ps, 51.6 ps |
+| Status word 5 bit 2, revision | | 0, 0x0102 | start phase, 0x0103 |
+
+The tile's figures are those of release 1.2 (its layout is unchanged). The synthesized count of the patched RTL is
+lower than the 1.2 top's, since synthesis of the copy joins a few cells differently; the layout keeps every cell of
+the base.
+
+The thinnest hold margin of release 1.2, +0.57 ps in flat timing at FF, was traced: it is the scan input of chain
+34's first flip-flop (`g_stage[6].u_stage.tile_in_data_n[85]`) from `scan_in[34]`. Flat timing counts the port's
+input delay from the register nearest the mean clock arrival over all `core_clk` registers, which is a tile register
+that the clock reaches at 325.5 ps, while the top's sign-off, with the tiles as timing views, counts from a top
+register reached about 9 ps later and reads +3.7 ps there (*Novelda-BFP design review*, section Functional change in
+metal only). The ECO's spare `BUFx2` raised it to +19.9 ps in the stage's timing; flat timing's worst hold at FF is
+now +4.84 ps elsewhere.
+
+The own checks on the 1.3 layouts all pass: scan shift through every chain (4 of 4 in the tile, 38 of 38 at the top
+with 7,708 flip-flops, the two used spare flip-flops among them, and 148 free spare flip-flops on none), the
+four-state reset check of the patched top with revision 0x0103, the revision nets (0x0103, 16 bits), flat timing
+(figures above), the IR sum (3.286 + 3.895 = 7.181 mV against 12.6 mV), clock trunks (13,152 um on M6 and M7, none
+below), channels 11.99 um, SLVT share 0%, cell counts and the islands. The revision-net check and the four-state
+reset check were seen to fail on the 1.2 value (*own checks*, section Seen to fail).
+
+Open, none of them a sign-off item:
+
+- The per-kind reach of free spares is reported, not limited: island 011 gave both of its flip-flops, inverters and
+  NAND gates, so a free `SDFHx1`, `INVx2` or `NAND2x1` is up to 50.8 um from a cell near it, and a free `OAI22x1` up
+  to 61.3 um. A later change there needs a spare `INVx4` or `BUFx4` on its longer nets.
+- The reset of `status_start_build` cannot be seen at the ports: every status beat follows a flush that loads it. The
+  equivalence proof and the four-state reset check cover it; the bench does not.
+- The top bench checks bit 2 against its own record of each batch's start phase, kept from the generated program;
+  the Python model gives bit 2 too and is tested on its own (`model/test_model.py`), but the top bench does not call
+  it. The cases run at the end of the bench's `status` run, since the configuration allows no more runs.
+- The cell breakdown by unit gives the used spares to the output assembler, the unit of their nearest named reader,
+  though the two registers belong to the status logic.
+- The committed case `tests/cases/build64_probe256/status.hex` still holds revision 0x0102 in word 6; nothing reads
+  it, and the release 1.3 model is a patch.
+- Two mutants survive the top's benches, within the bars (29 of 30, 19 of 20): survivor 17 holds the enable of
+  `g_stage[2]`'s staging clock gate at 1 and survivor 92 bit 18 of `u_tile1`'s probe count, the same two as release
+  1.2's survivors 16 and 92 (section Release 1.1, Closed and open). The one mutant drawn in the new logic was caught.
 
 ## Release 1.2
 
@@ -267,12 +378,15 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the tile's flow through
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the lock, design and
+bench checks of the release top `bfp_top-start_phase` on the patched copy of the sources, the tile's flow through
 placement, the placed-tile check, equivalence of the placed netlist with the RTL, and the early sign-off runs of both
-levels (8 minutes on this machine, beside a sign-off run).
-`make signoff` rebuilds every level from the RTL to GDS and runs the whole sign-off of both levels and the own checks
-(about an hour on this machine), and `make release` then writes the hand-off views and runs both levels again with
-the release bars (87 minutes in all for release 1.1, 108 for release 1.2 beside another sign-off run). Other targets: `synth`, `tile-place`, `tile`, `tile-views`, `tile-reports`, `top-synth`,
+levels (11 minutes on this machine, beside a sign-off run).
+`make signoff` rebuilds every level from the RTL to GDS, builds the ECO `start_phase` on the routed top, and runs the
+whole sign-off of the tile and of `bfp_top-start_phase` and the own checks, and `make release` then writes the
+hand-off views and runs both again with the release bars (87 minutes in all for release 1.1, 108 for release 1.2
+beside another sign-off run). `make signoff-1.2` and `make release-1.2` do the same for release 1.2's routed top, and
+`make eco-top ECO=NAME` or `make eco-tile ECO=NAME` builds a metal-only ECO (section Release 1.3). Other targets: `synth`, `tile-place`, `tile`, `tile-views`, `tile-reports`, `top-synth`,
 `top-place`, `top`, `top-views`, `top-reports`, `tile-size` (placed cells for the size choice), `cell-counts`,
 `buffer-classes` (buffers and inverters of both final layouts by class, hold buffers by path, the top's buses),
 `own-checks` (the project's own checks of what the sign-off command does not measure) and `views` (the hand-off
