@@ -63,7 +63,8 @@
       "tb/bfp_top_tb.sv"
     ],
     "inc": [
-      "tb"
+      "tb",
+      "release"
     ],
     "data": [],
     "seconds": 40,

@@ -1,3 +1,5 @@
+import os
+import re
 from collections import Counter
 
 import hash_rows
@@ -29,8 +31,25 @@ LANE_KEEP = 0xFFFF
 STATUS_USER = 0x10
 MARKER_USER = 0x80
 
-# release 1.2, major in [15:8] and minor in [7:0] of status word 6
-REVISION = 0x0102
+MODEL_FOLDER = os.path.dirname(os.path.abspath(__file__))
+REVISION_STATEMENT = os.path.normpath(os.path.join(MODEL_FOLDER, "..", "release", "revision.svh"))
+
+
+def read_revision(path=REVISION_STATEMENT):
+    with open(path) as handle:
+        text = handle.read()
+    found = re.findall(r"^\s*`define\s+BFP_RELEASE_REVISION\s+16'h([0-9a-fA-F][0-9a-fA-F_]*)\s*(?://.*)?$", text,
+                       re.MULTILINE)
+    if len(found) != 1:
+        raise ValueError(f"{path}: {len(found)} definitions of BFP_RELEASE_REVISION as 16'h..., expected one")
+    value = int(found[0].replace("_", ""), 16)
+    if value > 0xFFFF:
+        raise ValueError(f"{path}: BFP_RELEASE_REVISION 16'h{found[0]} does not fit 16 bits")
+    return value
+
+
+# major in [15:8] and minor in [7:0] of status word 6
+REVISION = read_revision()
 
 
 def make_tuple(key, payload):
@@ -81,12 +100,13 @@ class Line:
 
 
 class Batch:
-    def __init__(self, number, tiles):
+    def __init__(self, number, tiles, start_build=False):
         self.number = number
         self.tiles = tiles
         self.probes = 0
         self.builds = 0
         self.mismatch = False
+        self.start_build = start_build
         self.build_phase = False
         self.closed = False
         self.survivors = {p: [] for p in range(PARTITIONS)}
@@ -127,7 +147,7 @@ class Batch:
     def status_words(self, lines_sent=None):
         if lines_sent is None and self.tiles == 1:
             lines_sent = len(self.lines)
-        flags = int(self.build_phase) | (int(self.mismatch) << 1)
+        flags = int(self.build_phase) | (int(self.mismatch) << 1) | (int(self.start_build) << 2)
         return [
             self.number & MASK32,
             self.probes & MASK32,
@@ -202,7 +222,8 @@ class _Engine:
         elif opcode == FLUSH:
             self.batch.close(build_phase)
             self.batches.append(self.batch)
-            self.batch = Batch(self.batch.number + 1, self.tiles)
+            # the next batch begins in the phase that the flush found
+            self.batch = Batch(self.batch.number + 1, self.tiles, build_phase)
 
 
 class TileModel(_Engine):

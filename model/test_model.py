@@ -1,4 +1,6 @@
+import os
 import random
+import tempfile
 
 import bfp_model as bm
 import hash_rows
@@ -7,7 +9,7 @@ MASK64 = (1 << 64) - 1
 
 SEEDS = [0x4246503000000000, 0x4246503100000000, 0x4246503200000000]
 RADIX_SEED = 0x4246505200000000
-REVISION = 0x0102
+REVISION = bm.REVISION
 
 
 def splitmix_rows(seed, count):
@@ -129,8 +131,8 @@ def test_status_beat_carries_the_revision():
     batch = model.batches[0]
     tdata, tkeep, tuser, tlast = bm.status_beat(batch.status_words(0))
     assert (tdata >> 384) & 0xFFFF == REVISION
-    assert (tdata >> 392) & 0xFF == 1
-    assert (tdata >> 384) & 0xFF == 2
+    assert (tdata >> 392) & 0xFF == REVISION >> 8
+    assert (tdata >> 384) & 0xFF == REVISION & 0xFF
     assert tdata >> 400 == 0
     assert (tuser, tlast) == (0x10, 1)
     assert bm.parse_line_beat(tdata, tkeep, tuser)[6] == REVISION
@@ -138,10 +140,160 @@ def test_status_beat_carries_the_revision():
     # a status beat with another revision is rejected
     words = batch.status_words(0)
     assert batch.check([], words) == []
-    words[6] = 0x0101
+    words[6] = REVISION ^ 0x0001
+    assert batch.check([], words)
+    words[6] = REVISION ^ 0x0100
     assert batch.check([], words)
     words[6] = REVISION | (1 << 16)
     assert batch.check([], words)
+
+
+def test_revision_comes_from_the_release_statement():
+    text = open(bm.REVISION_STATEMENT).read()
+    assert bm.read_revision() == REVISION
+    assert f"16'h{REVISION:04x}" in text.lower()
+
+    # a statement that gives no single 16-bit value stops the model
+    bad_texts = [
+        "",
+        text.replace("BFP_RELEASE_REVISION", "BFP_REVISION"),
+        text + text,
+        text.replace("16'h", "16'd"),
+        text.replace("16'h", "16'h1"),
+    ]
+    with tempfile.TemporaryDirectory() as folder:
+        for number, bad in enumerate(bad_texts):
+            path = os.path.join(folder, f"revision_{number}.svh")
+            with open(path, "w") as handle:
+                handle.write(bad)
+            try:
+                bm.read_revision(path)
+            except ValueError:
+                continue
+            raise AssertionError(f"statement {number} was read as a revision")
+        try:
+            bm.read_revision(os.path.join(folder, "missing.svh"))
+        except OSError:
+            pass
+        else:
+            raise AssertionError("a missing statement was read as a revision")
+
+
+def push_pair(model, opcode, other=None):
+    for stream, value in ((0, opcode), (1, opcode if other is None else other)):
+        tdata, tkeep = bm.control_beat(value)
+        model.push(stream, tdata, tkeep, 1)
+
+
+def push_tuples(model, keys):
+    for index in range(0, len(keys), bm.LANES):
+        tdata, tkeep = bm.data_beat([bm.make_tuple(key, key) for key in keys[index:index + bm.LANES]])
+        model.push(index // bm.LANES % 2, tdata, tkeep, 0)
+
+
+def batch_flags(model):
+    return [batch.status_words(0)[5] for batch in model.batches]
+
+
+def test_status_bit_2_is_the_phase_at_the_batch_start():
+    model = bm.BlockModel()
+    keys = random_keys(16, 7)
+
+    # first batch after reset, PROBE to BUILD, then BUILD to PROBE, PROBE and BUILD throughout
+    push_tuples(model, keys[:8])
+    push_pair(model, bm.BUILD)
+    push_tuples(model, keys)
+    push_pair(model, bm.FLUSH)
+    push_tuples(model, keys[:4])
+    push_pair(model, bm.PROBE)
+    push_tuples(model, keys)
+    push_pair(model, bm.FLUSH)
+    push_tuples(model, keys)
+    push_pair(model, bm.FLUSH)
+    push_pair(model, bm.BUILD)
+    push_pair(model, bm.FLUSH)
+    push_tuples(model, keys[:4])
+    push_pair(model, bm.FLUSH)
+    assert batch_flags(model) == [0b001, 0b100, 0b000, 0b001, 0b101]
+
+    # batches with no tuples, and a mismatched phase pair in a batch that began in BUILD
+    push_pair(model, bm.FLUSH)
+    push_pair(model, bm.PROBE, bm.BUILD)
+    push_pair(model, bm.FLUSH)
+    push_pair(model, bm.FLUSH)
+    assert batch_flags(model)[5:] == [0b101, 0b110, 0b000]
+
+    # bit 2 of the beat itself, and a status beat with it wrong is rejected
+    batch = model.batches[1]
+    words = batch.status_words(len(batch.lines))
+    tdata = bm.status_beat(words)[0]
+    assert (tdata >> 320) & 0x7 == 0b100
+    assert batch.check(batch.lines, words) == []
+    words[5] ^= 0b100
+    assert batch.check(batch.lines, words)
+
+
+def test_batch_that_changes_phase_and_goes_back():
+    # PROBE to BUILD and back to PROBE, then BUILD to PROBE and back to BUILD (R23)
+    model = bm.BlockModel()
+    keys = random_keys(8, 8)
+    push_tuples(model, keys[:4])
+    push_pair(model, bm.BUILD)
+    push_tuples(model, keys)
+    push_pair(model, bm.PROBE)
+    push_tuples(model, keys)
+    push_pair(model, bm.FLUSH)
+    push_pair(model, bm.BUILD)
+    push_pair(model, bm.FLUSH)
+    push_tuples(model, keys)
+    push_pair(model, bm.PROBE)
+    push_tuples(model, keys[:4])
+    push_pair(model, bm.BUILD)
+    push_tuples(model, keys[:4])
+    push_pair(model, bm.FLUSH)
+    first, _, last = model.batches
+    assert first.status_words(0)[5] == 0b000
+    assert (first.probes, first.builds) == (12, 8)
+    assert last.status_words(0)[5] == 0b101
+    assert (last.probes, last.builds) == (4, 12)
+
+
+def test_phase_pair_right_after_a_flush_pair():
+    # R19: the pair after the flush pair belongs to the next batch, which begins in the phase that the flush found
+    for opcode, flags in ((bm.BUILD, [0b000, 0b001]), (bm.PROBE, [0b001, 0b100])):
+        model = bm.BlockModel()
+        if opcode == bm.PROBE:
+            push_pair(model, bm.BUILD)
+        push_pair(model, bm.FLUSH)
+        push_pair(model, opcode)
+        push_pair(model, bm.FLUSH)
+        assert batch_flags(model) == flags
+
+    # the same with stream 0 ahead by both beats
+    model = bm.BlockModel()
+    for opcode in (bm.FLUSH, bm.BUILD):
+        tdata, tkeep = bm.control_beat(opcode)
+        model.push(0, tdata, tkeep, 1)
+    assert not model.build_phase
+    for opcode in (bm.FLUSH, bm.BUILD):
+        tdata, tkeep = bm.control_beat(opcode)
+        model.push(1, tdata, tkeep, 1)
+    assert model.build_phase
+    assert model.batch.start_build is False
+    push_pair(model, bm.FLUSH)
+    assert batch_flags(model) == [0b000, 0b001]
+
+
+def test_core_reset_in_a_batch_that_began_in_build():
+    model = bm.BlockModel()
+    push_pair(model, bm.BUILD)
+    push_pair(model, bm.FLUSH)
+    push_tuples(model, random_keys(8, 9))
+    assert model.batch.start_build
+    model.reset()
+    push_pair(model, bm.BUILD)
+    push_pair(model, bm.FLUSH)
+    assert batch_flags(model) == [0b001]
 
 
 def test_no_false_positive_at_design_load():

@@ -18,6 +18,7 @@ module bfp_output
   input  logic [COUNT_BITS-1:0]  status_probes,
   input  logic [COUNT_BITS-1:0]  status_builds,
   input  logic                   status_phase_build,
+  input  logic                   status_start_build,
   input  logic                   status_mismatch,
   output logic                   status_done,
 
@@ -172,6 +173,7 @@ module bfp_output
     status_word[256 +: COUNT_BITS] = status_builds;
     status_word[320] = status_phase_build;
     status_word[321] = status_mismatch;
+    status_word[322] = status_start_build;
     status_word[384 +: 16] = revision;
   end
 

@@ -19,6 +19,7 @@ module bfp_status
   output logic [COUNT_BITS-1:0] status_probes,
   output logic [COUNT_BITS-1:0] status_builds,
   output logic                  status_phase_build,
+  output logic                  status_start_build,
   output logic                  status_mismatch
 );
 
@@ -161,6 +162,22 @@ module bfp_status
     status_batch_high <= batch_high;
     status_probes_high <= probe_high;
     status_builds_high <= build_high;
+  end
+
+  // phase in which the open batch began, and that of the ended batch for its status beat
+  // Both take phase_seen, the sample that status_phase_build takes: the dispatcher's phase_build may already
+  // have been changed by a control pair on the beat after the flush. Both registers are on the ungated clock
+  // with a load enable and a synchronous reset.
+  logic start_build;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_build <= 1'b0;
+      status_start_build <= 1'b0;
+    end else if (flush_seen) begin
+      start_build <= phase_seen;
+      status_start_build <= start_build;
+    end
   end
 
   assign status_batch = {status_batch_high, status_batch_low};

@@ -375,6 +375,7 @@ module bfp_top
   logic [COUNT_BITS-1:0] status_probes;
   logic [COUNT_BITS-1:0] status_builds;
   logic                  status_phase_build;
+  logic                  status_start_build;
   logic                  status_mismatch;
   logic                  status_done;
 
@@ -393,6 +394,7 @@ module bfp_top
     .status_probes      (status_probes),
     .status_builds      (status_builds),
     .status_phase_build (status_phase_build),
+    .status_start_build (status_start_build),
     .status_mismatch    (status_mismatch)
   );
 
@@ -413,6 +415,7 @@ module bfp_top
     .status_probes      (status_probes),
     .status_builds      (status_builds),
     .status_phase_build (status_phase_build),
+    .status_start_build (status_start_build),
     .status_mismatch    (status_mismatch),
     .status_done        (status_done),
     .m_line_tdata       (m_line_tdata),

@@ -11,7 +11,7 @@ ECO_LEVEL ?=
 ECO_PLATFORM := $(FLOW_HOME)/platforms/asap7
 ECO_KIT_LEFS := $(addprefix $(ECO_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeregfile_64x64.lef)
-ECO_COPIED := rtl tb model designs constraints macros tests scripts
+ECO_COPIED := rtl tb model designs constraints macros tests scripts release
 # slew limit of every touched net at both corners, in ps
 ECO_SLEW_LIMIT := 80
 

@@ -17,12 +17,19 @@ DEPTH = 8
 
 def revision_value(path):
     if not os.path.isfile(path):
-        raise SystemExit(f"revision_nets: no package {path}")
-    match = re.search(r"\bREVISION\s*=\s*(\d+)'([hbd])([0-9a-fA-F_]+)\s*;", open(path).read())
-    if not match:
-        raise SystemExit(f"revision_nets: no REVISION value in {path}")
-    base = {"h": 16, "b": 2, "d": 10}[match.group(2)]
-    return int(match.group(1)), int(match.group(3).replace("_", ""), base)
+        raise SystemExit(f"revision_nets: no revision statement {path}")
+    found = re.findall(r"^\s*`define\s+BFP_RELEASE_REVISION\s+(\d+)'([hbd])([0-9a-fA-F][0-9a-fA-F_]*)\s*(?://.*)?$",
+                       open(path).read(), re.MULTILINE)
+    if len(found) != 1:
+        raise SystemExit(f"revision_nets: {len(found)} definitions of BFP_RELEASE_REVISION in {path}, expected one")
+    width, radix, digits = found[0]
+    try:
+        value = int(digits.replace("_", ""), {"h": 16, "b": 2, "d": 10}[radix])
+    except ValueError:
+        raise SystemExit(f"revision_nets: BFP_RELEASE_REVISION in {path} is not a number")
+    if int(width) == 0 or value >> int(width):
+        raise SystemExit(f"revision_nets: BFP_RELEASE_REVISION in {path} does not fit {width} bits")
+    return int(width), value
 
 
 class Gates:
@@ -74,12 +81,12 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--package", required=True)
+    parser.add_argument("--statement", required=True)
     parser.add_argument("--top", default="bfp_top")
     parser.add_argument("--first-line-bit", type=int, default=384)
     arguments = parser.parse_args()
 
-    width, revision = revision_value(arguments.package)
+    width, revision = revision_value(arguments.statement)
     if not os.path.isfile(arguments.netlist):
         raise SystemExit(f"revision_nets: no netlist {arguments.netlist}")
     try:
@@ -93,7 +100,7 @@ def main():
     gates = Gates(modules[arguments.top], {name for name, master in masters.items() if master.kind.startswith("CORE")})
 
     misses = []
-    print(f"revision {revision:#06x} from {arguments.package}, {width} bits")
+    print(f"revision {revision:#06x} from {arguments.statement}, {width} bits")
     print("{:>3} {:>5} {:>9} {:>7}  {:<34} {:>6}  {}".format("bit", "value", "read tie", "pins", "register",
                                                          "gap um", "cells on the way"))
     for bit in range(width):
@@ -127,7 +134,7 @@ def main():
             if others:
                 misses.append(f"bit {bit}: {name} also reaches {', '.join(others[:3])}")
             if level != value:
-                misses.append(f"bit {bit}: {tie} is read, but bit {bit} of REVISION is {value}")
+                misses.append(f"bit {bit}: {tie} is read, but bit {bit} of the revision is {value}")
         # the pair side by side in one row
         high = layout.components.get(f"{pair}.tie_high")
         low = layout.components.get(f"{pair}.tie_low")

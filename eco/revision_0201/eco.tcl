@@ -1,4 +1,4 @@
-# revision 0x0102 to 0x0103: bit 0's readers move from its tie-low net to the tie-high net beside it
+# revision 0x0200 to 0x0201: bit 0's readers move from its tie-low net to the tie-high net beside it
 set low {u_output.u_revision.g_bit[0].pair.low}
 set high {u_output.u_revision.g_bit[0].pair.high}
 set readers {}

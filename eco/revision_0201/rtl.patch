@@ -4,7 +4,7 @@
  package bfp_revision_pkg;
  
    // major in [15:8], minor in [7:0]
--  localparam logic [15:0] REVISION = 16'h0102;
-+  localparam logic [15:0] REVISION = 16'h0103;
+-  localparam logic [15:0] REVISION = 16'h0200;
++  localparam logic [15:0] REVISION = 16'h0201;
  
  endpackage
