@@ -131,6 +131,24 @@ if {$::spare_second} {
     foreach inst [$block getInsts] {
         if {[regexp {^spare_(\d+)_} [$inst getName] -> number]} { dict lappend members $number $inst }
     }
+    # A lattice point over a tile is as near to free rows on both sides of it, so the first pass can put an
+    # island's two runs on either side (in release 2.0's first top, 130 um apart, with a tie-low net of that
+    # length). The cells far from the island's first cell join it on the free sites nearest to it.
+    set apart [expr {round(10 * $dbu)}]
+    set mended 0
+    dict for {key insts} $members {
+        set anchor [[lindex $insts 0] getBBox]
+        set far {}
+        foreach inst $insts {
+            set box [$inst getBBox]
+            if {abs([$box xMin] - [$anchor xMin]) + abs([$box yMin] - [$anchor yMin]) > $apart} { lappend far $inst }
+        }
+        if {![llength $far]} continue
+        foreach inst $far { $inst setPlacementStatus PLACED }
+        fixed_place_run $far [expr {([$anchor xMin] + [$anchor xMax]) / 2}] [expr {([$anchor yMin] + [$anchor yMax]) / 2}]
+        puts "spare_cells: island $key, [llength $far] cells moved next to [[lindex $insts 0] getName]"
+        incr mended
+    }
     foreach number [lsort -integer [lmap key [dict keys $members] { scan $key %d }]] {
         set key [format %03d $number]
         if {$number != [llength $::islands]} { error "spare_cells.tcl: island $key out of sequence" }
@@ -148,7 +166,7 @@ if {$::spare_second} {
         }
         lappend ::islands [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
     }
-    puts "spare_cells: second pass, [llength $::islands] islands kept"
+    puts "spare_cells: second pass, [llength $::islands] islands kept, $mended of them joined up"
 } else {
     # lattice points with cells in reach
     set core [$block getCoreArea]

@@ -77,6 +77,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--limit", type=float, required=True, help="um, Manhattan")
     parser.add_argument("--share", type=float, nargs=2, required=True, metavar=("LOW", "HIGH"), help="percent")
+    parser.add_argument("--extent-limit", type=float, required=True, metavar="UM",
+                        help="width plus height of an island's box")
     parser.add_argument("--kind-limit", action="append", default=[], metavar="KIND=UM",
                         help="reach of a kind's free cells held to UM, in place of the level's limit")
     arguments = parser.parse_args()
@@ -219,7 +221,13 @@ def main():
                       f"outside {arguments.share[0]:g}% to {arguments.share[1]:g}%")
     if boxes:
         extent = max((box[2] - box[0] + box[3] - box[1], number) for number, box in boxes.items())
-        print(f"{level}: widest island {extent[1]}, {extent[0]:.2f} um across (width plus height)")
+        print(f"{level}: widest island {extent[1]}, {extent[0]:.2f} um across (width plus height, "
+              f"limit {arguments.extent_limit:g} um)")
+        # an island split across a tile or macro has long tie and input nets, and its box hides the gap
+        wide = sorted((box[2] - box[0] + box[3] - box[1], number) for number, box in boxes.items()
+                      if box[2] - box[0] + box[3] - box[1] > arguments.extent_limit)
+        for across, number in wide:
+            misses.append(f"{level}: island {number} is {across:.2f} um across, over {arguments.extent_limit:g} um")
 
     # distance from each cell's centre to the box of the nearest island
     if boxes:

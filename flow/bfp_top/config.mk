@@ -95,6 +95,8 @@ export PORT_REGISTER_LEVELS = 3
 export PORT_CLOCK_LEAD = fabric_clk 40
 # a reset synchronizer's first stage is clocked within this many ps of its clock's port registers (cts_finish.tcl)
 export RESET_STAGE_AIM = 25
+# other registers that sign-off counts among the port registers, within this many ps after the repair
+export PORT_REGISTER_AIM = 10
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl

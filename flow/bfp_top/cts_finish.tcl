@@ -227,6 +227,7 @@ proc reset_first_stages {port} {
     }
     return $found
 }
+set port_means {}
 foreach {port clock} {core_rst_n core_clk fabric_rst_n fabric_clk} {
     set arrivals {}
     foreach name [dict get $groups $clock] {
@@ -249,7 +250,9 @@ foreach {port clock} {core_rst_n core_clk fabric_rst_n fabric_clk} {
         puts [format "cts_finish: %s at %.1f ps, then %.1f ps, port registers of %s at %.1f ps on average" \
             $stage $before [lindex [arrival $pin slow] 1] $clock $mean]
     }
+    dict set port_means $clock $mean
 }
+
 detailed_placement
 
 # scan chains by clock leaf
@@ -268,6 +271,60 @@ if {![llength $delay_cells]} { error "cts_finish.tcl: no delay cells HB*xp67 in 
 unset_dont_use $delay_cells
 repair_timing_unbuffered
 set_dont_use $delay_cells
+detailed_placement
+
+# other registers that sign-off counts among the port registers, off the port taps
+# The reset controller's registers and the registers that drive an output through buffers and inverters alone
+# are clocked where the tree puts them. In release 2.0's top u_reset_ctrl.fabric_logic_rst_n came 65.6 ps and
+# u_output.m_line_tvalid 56.3 ps ahead of their clock's port registers at SS in sign-off, over the limits of 55.6
+# and 50 ps, where this estimate put them 48 and about 25 ps ahead. Those more than PORT_REGISTER_AIM ps ahead
+# get delay cells, after the repair, so that the repair on the tree is that of the tree as built; the hold repair
+# of global routing takes up what the later edge costs at their inputs.
+proc output_registers {} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+        set net [$bterm getNet]
+        for {set hops 0} {$hops < 8} {incr hops} {
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { set driver $iterm }
+            }
+            if {$driver eq ""} break
+            set inst [$driver getInst]
+            set cell [[$inst getMaster] getName]
+            if {[regexp {^(DFF|SDF)} $cell]} { lappend found [$inst getName]; break }
+            if {![regexp {^(BUF|INV|HB)} $cell]} break
+            set input ""
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set input [$iterm getNet] }
+            }
+            if {$input eq ""} break
+            set net $input
+        }
+    }
+    return [lsort -unique $found]
+}
+set placed_early {}
+foreach inst [$block getInsts] {
+    if {[string match u_reset_ctrl.* [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+        lappend placed_early [$inst getName]
+    }
+}
+foreach name [lsort -unique [concat $placed_early [output_registers]]] {
+    set pin [sta::find_pin $name/CLK]
+    if {$pin eq ""} { error "cts_finish.tcl: no clock pin on $name" }
+    with_output_to_variable text [list report_arrival -scene slow -digits 3 $pin]
+    if {![regexp {\((\S+) \^\) r } $text -> clock] || ![dict exists $port_means $clock]} continue
+    set before [lindex [arrival $pin slow] 1]
+    set need [expr {[dict get $port_means $clock] - $before}]
+    if {$need <= $::env(PORT_REGISTER_AIM)} continue
+    if {$delay_step eq ""} { error "cts_finish.tcl: no delay step measured for $name" }
+    delay_before [list $name CLK] [expr {max(1, int(round($need / $delay_step)))}]
+    estimate_parasitics -placement
+    puts [format "cts_finish: %s at %.1f ps, then %.1f ps, port registers of %s at %.1f ps on average" \
+        $name $before [lindex [arrival $pin slow] 1] $clock [dict get $port_means $clock]]
+}
 detailed_placement
 
 # area and power recovery
