@@ -12,8 +12,7 @@ TILE_RTL := $(call json_files,bfp_tile)
 TOP_RTL := $(if $(wildcard designs/bfp_top.json),$(call json_files,bfp_top))
 
 .PHONY: all ci test longlife hash synth tile-place tile-size tile top-place top views signoff release sources-check check-sources clean FORCE \
-	release-eco release-top-views handoff views-1.2 signoff-1.2 signoff-base release-1.2 \
-	release-bars-tile release-bars-top
+	handoff release-bars-tile release-bars-top
 all: tile
 
 # content stamps: a stage is redone when the content of its inputs changes, not their dates
@@ -81,13 +80,6 @@ $(TILE_RESULTS)/3_place.def: $(TILE_RESULTS)/3_place.odb
 tile-prove: $(TILE_RESULTS)/3_place.odb
 	tools/prove.sh bfp_tile $< $(BUILD)/bfp_tile/synth/stages $(BUILD)/bfp_tile/prove
 
-# release 1.3: the top is the metal-only ECO start_phase on the routed top of release 1.2, under the
-# configuration eco/start_phase/signoff.toml; the tile is that of release 1.2
-RELEASE_ECO ?= start_phase
-RELEASE_ECO_BUILD = $(BUILD)/eco/$(RELEASE_ECO)
-RELEASE_CONFIG = eco/$(RELEASE_ECO)/signoff.toml
-RELEASE_RESULTS = $(RELEASE_ECO_BUILD)/flow/results/asap7/bfp_top/base
-
 # continuous integration
 SIGNOFF_OUT := $(BUILD)/signoff
 comma := ,
@@ -97,15 +89,12 @@ ci-early-bfp_tile: $(TILE_RESULTS)/3_place.def
 	$(call signoff_run,signoff/bfp_tile.toml,$(SIGNOFF_OUT)/ci_bfp_tile_early,--early $<)
 ci-early-bfp_top: $(BUILD)/bfp_top/synth/bfp_top.v
 	$(call signoff_run,signoff/bfp_top.toml,$(SIGNOFF_OUT)/ci_bfp_top_early,--early $<)
-# the release's top variant on the patched copy of the sources alone, which needs no layout
-ci-eco-bench-%:
-	$(MAKE) --no-print-directory eco-sources ECO=$*
-	$(call signoff_run,eco/$*/signoff.toml,$(SIGNOFF_OUT)/ci_eco_$*_bench,--only lock$(comma)design$(comma)bench)
-ci: longlife ci-bench-bfp_tile ci-bench-bfp_top ci-eco-bench-$(RELEASE_ECO) tile-place tile-check tile-prove ci-early-bfp_tile \
+ci: longlife ci-bench-bfp_tile ci-bench-bfp_top check-bench-faults tile-place tile-check tile-prove ci-early-bfp_tile \
 	ci-early-bfp_top
 	@echo "ci: all checks passed"
 
 include scripts/checks.mk
+include tools/fold.mk
 -include scripts/buffers.mk
 -include scripts/eco.mk
 
@@ -141,34 +130,10 @@ cat $(HANDOFF)/try_views_*.rpt
 ls -l $(HANDOFF)/bfp_tile $(HANDOFF)/bfp_top $(HANDOFF)/constraints
 endef
 
-# the release's top: the ECO on the routed top, and its views from the ECO's database, written by
-# scripts/eco_views.tcl in a work folder beside them, one corner a session as for the routed top
-release-eco: top tile-views
-	$(MAKE) --no-print-directory eco-top ECO=$(RELEASE_ECO)
-RELEASE_VIEWS ?= $(RELEASE_ECO_BUILD)/views
-RELEASE_VIEWS_WORK ?= $(RELEASE_VIEWS)/work
-RELEASE_VIEW_INPUTS = constraints/bfp_top.sdc $(TOP_LONGLIFE) $(top_tile_views)
-# $(call release_view,LOG,SETTINGS)
-release_view = mkdir -p $(RELEASE_VIEWS_WORK) && $(call layout_script,bfp_top,$(abspath $(RELEASE_VIEWS_WORK)),scripts/eco_views.tcl) \
-	TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) VIEWS_DIR=$(abspath $(RELEASE_VIEWS)) \
-	VIEW_DATABASE=$(abspath $(RELEASE_RESULTS))/6_final.odb VIEW_SPEF=$(abspath $(RELEASE_RESULTS))/6_final.spef $(2) \
-	> $(RELEASE_VIEWS_WORK)/$(1).log 2>&1 || { tail -30 $(RELEASE_VIEWS_WORK)/$(1).log; exit 1; }
-$(RELEASE_VIEWS)/bfp_top_%.lib: $(RELEASE_RESULTS)/6_final.odb scripts/eco_views.tcl $(RELEASE_VIEW_INPUTS)
-	$(call release_view,views_$*,TIMING_VIEWS=1 CORNERS=$* CORNER=$(call top_kit_corner,$*) VIEW_CONSTRAINTS=$(abspath constraints/bfp_top.sdc))
-$(RELEASE_VIEWS)/bfp_top.lef: $(RELEASE_RESULTS)/6_final.odb scripts/eco_views.tcl $(RELEASE_VIEW_INPUTS)
-	$(call release_view,views_abstract,VIEW_ABSTRACT=1)
-$(RELEASE_VIEWS)/bfp_top.%.sdc: $(RELEASE_RESULTS)/6_final.odb scripts/eco_views.tcl $(RELEASE_VIEW_INPUTS)
-	$(call release_view,views_sdc_$*,VIEW_SDC_MODE=$(word 1,$(subst ., ,$*)) CORNERS=$(word 2,$(subst ., ,$*)) \
-		CORNER=$(call top_kit_corner,$(word 2,$(subst ., ,$*))) VIEW_CONSTRAINTS=$(abspath constraints/bfp_top.sdc))
-release-top-views: $(RELEASE_VIEWS)/bfp_top.lef $(foreach corner,slow fast typical,$(RELEASE_VIEWS)/bfp_top_$(corner).lib) \
-	$(foreach mode,func shift,$(foreach corner,slow fast,$(RELEASE_VIEWS)/bfp_top.$(mode).$(corner).sdc))
-
-# views of release 1.3 (the tile and the ECO's top) and of release 1.2 (the tile and the routed top)
-views: tile tile-views tile-sdc release-eco
+# views of both levels
+views: tile tile-views tile-sdc top top-views top-sdc
 	$(MAKE) --no-print-directory handoff
-handoff: release-top-views
-	$(call handoff,$(RELEASE_RESULTS),$(RELEASE_ECO_BUILD)/final,$(RELEASE_VIEWS))
-views-1.2: tile tile-views tile-sdc top top-views top-sdc
+handoff:
 	$(call handoff,$(TOP_RESULTS),$(TOP_FINAL),$(TOP_VIEWS))
 
 # every level from the RTL to GDS, the whole sign-off of each, the tile first, then the own checks
@@ -184,14 +149,10 @@ check-sources:
 	python3 signoff/bfp_top_sources.py $(BUILD)/bfp_top/final/bfp_top.def $(BUILD)/checks/bfp_top.sources.toml
 	@cmp signoff/bfp_top.sources.toml $(BUILD)/checks/bfp_top.sources.toml || \
 		{ echo "signoff/bfp_top.sources.toml does not match the routed top: run signoff/bfp_top_sources.py"; exit 1; }
-# Release 1.3 signs off the tile and the top's ECO variant. The base top's own sign-off of release 1.2 stands
-# for the layout under the ECO and is not run again; signoff-base runs it.
-signoff: longlife tile tile-views tile-reports top top-reports sources-check release-eco
+signoff: longlife tile tile-views tile-reports top top-reports sources-check
 	$(call signoff_run,signoff/bfp_tile.toml,$(SIGNOFF_OUT)/bfp_tile,)
-	$(call signoff_run,$(RELEASE_CONFIG),$(SIGNOFF_OUT)/eco_$(RELEASE_ECO),)
-	$(MAKE) --no-print-directory own-checks ECO_CHECK=$(RELEASE_ECO)
-signoff-base: longlife tile tile-views top top-reports sources-check
 	$(call signoff_run,signoff/bfp_top.toml,$(SIGNOFF_OUT)/bfp_top,)
+	$(MAKE) --no-print-directory own-checks prove-fold prove-fold-fault
 
 # release: after the whole sign-off, both levels again with the release bars, under which no item may be open,
 # and the hand-off views
@@ -201,14 +162,4 @@ release: signoff
 release-bars-tile:
 	$(call signoff_run,signoff/bfp_tile.toml,$(SIGNOFF_OUT)/release_bfp_tile,--release)
 release-bars-top:
-	$(call signoff_run,$(RELEASE_CONFIG),$(SIGNOFF_OUT)/release_eco_$(RELEASE_ECO),--release)
-
-# release 1.2: both levels as routed, the routed top's own sign-off, checks and views
-signoff-1.2: longlife tile tile-views tile-reports top top-reports sources-check
-	$(call signoff_run,signoff/bfp_tile.toml,$(SIGNOFF_OUT)/bfp_tile,)
-	$(call signoff_run,signoff/bfp_top.toml,$(SIGNOFF_OUT)/bfp_top,)
-	$(MAKE) --no-print-directory own-checks
-release-1.2: signoff-1.2
-	$(MAKE) --no-print-directory views-1.2
-	$(call signoff_run,signoff/bfp_tile.toml,$(SIGNOFF_OUT)/release_bfp_tile,--release)
 	$(call signoff_run,signoff/bfp_top.toml,$(SIGNOFF_OUT)/release_bfp_top,--release)
