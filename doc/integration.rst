@@ -160,9 +160,8 @@ chains, each from ``scan_in[n]`` to ``scan_out[n]``:
      - 521 or 522 each
 
 Shift protocol: hold ``scan_en`` at 1 and both resets high, run both clocks at 10 ns, and shift 1,668 cycles to load or
-unload every chain (1,666 for the top of release 1.2, whose chain 35 is two flip-flops shorter). ASAP7's scan
-flip-flop has only an inverted output, so each bit is inverted at every flip-flop; a chain with an odd number of
-flip-flops returns the pattern inverted. The tile chains' scan inputs and outputs pass
+unload every chain. ASAP7's scan flip-flop has only an inverted output, so each bit is inverted at every flip-flop; a
+chain with an odd number of flip-flops returns the pattern inverted. The tile chains' scan inputs and outputs pass
 through an AND with ``scan_en``, so they read 0 in the functional mode. ``make check-scan-top`` shifts a random pattern
 through every chain of the routed netlists with the kit's cell models. No chain ends on a synchronizer's first stage.
 Capture and ATPG patterns are not part of the hand-off.
@@ -187,214 +186,108 @@ sign-off command's port-budget procedures.
 Revision and spare cells
 ------------------------
 
-Status word 6 carries the block's revision in its bits [15:0], major in [15:8] and minor in [7:0]. It reads 0x0103 in
-release 1.3 and read 0x0102 in release 1.2. The rest of word 6 and all of word 7 read zero (*Novelda-BFP interface*,
-section Line output). Each revision bit comes from its own pair of tie cells in the top
-(``u_output.u_revision.g_bit[N].pair``), a ``TIEHIx1`` and a ``TIELOx1`` placed side by side near the output register,
-with only one of them read. A change of the revision is a change of one short wire or via a bit. In release 1.3 the
-readers of bit 0 are on its tie-high, and the other 15 bits are read as in release 1.2.
+Status word 6 carries the block's revision in its bits [15:0], major in [15:8] and minor in [7:0]. It reads 0x0200 in
+release 2.0, whose top has new base layers (major 2) and no metal-only change on them (minor 0). The rest of word 6
+and all of word 7 read zero (*Novelda-BFP interface*, section Line output). Each revision bit comes from its own pair
+of tie cells in the top (``u_output.u_revision.g_bit[N].pair``), a ``TIEHIx1`` and a ``TIELOx1`` placed side by side
+near the output register, with only one of them read. A change of the revision is a change of one short wire or via a
+bit.
 
-Both levels carry islands of spare cells in their base layers, placed FIXED, 40 in each tile and 75 at the top. The
-first islands are placed after global placement, where its cells are; at the top a second pass before legalization
+The revision that a release must read is stated once, as ``BFP_RELEASE_REVISION`` in ``release/revision.svh``,
+outside the RTL and the testbench. The top testbench includes the statement, and the reference model, the four-state
+reset check and the revision-net check (``make check-revision``) read it. The tie cells take their values from the RTL
+package ``bfp_revision_pkg``, which keeps its own value, so a package that disagrees with the statement fails the top
+bench. An ECO that steps the revision patches the package and the statement in its copy of the sources.
+
+Both levels carry islands of spare cells in their base layers, placed FIXED, 40 in each tile and 80 at the top. The
+first islands are placed after global placement, where its cells are. At the top a second pass before legalization
 adds islands where the repair's buffers, the port buffers and the clock trunks' root runs from the north edge stand
 out of reach, in the margins and channels, and each top island stands in two rows, since a whole run does not fit
-between the taps of the die's margins. Every island holds the same 17 cells: two ``INVx2`` and two ``INVx4``, one ``BUFx2`` and one
-``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, one ``XOR2x2``, one ``AOI22x1``, one ``OAI22x1``, two ``SDFHx1`` and one
-``TIELOx1`` and one ``TIEHIx1`` (all RVT), about 2.09 um2. Inputs are tied to the island's own tie-low net
-(``spare_III_low``) and outputs are open. The spare flip-flops are clocked by ``core_clk``'s tree and are on no scan
-chain. Instances are named ``spare_III_ROLE``. Release 1.3 connects 12 of the top's spares, two flip-flops among
-them, which join chain 35 (section Release 1.3). Every placed cell lies within 25 um (Manhattan) of an island in the
-tile and within 40 um at the top; ``make check-spares`` measures it on the routed layouts.
+between the taps of the die's margins. The same pass joins an island whose runs the first pass put apart, on either
+side of a tile, by moving every cell more than 10 um from the island's first cell to the free sites nearest that
+cell. The number of top islands therefore follows the placement. Every island holds the same 17 cells: two ``INVx2``
+and two ``INVx4``, one ``BUFx2`` and one ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, one ``XOR2x2``, one ``AOI22x1``,
+one ``OAI22x1``, two ``SDFHx1`` and one ``TIELOx1`` and one ``TIEHIx1`` (all RVT), about 2.09 um2. The top of release
+2.0 has 1,360 spare cells. Inputs are tied to the island's own tie-low net (``spare_III_low``) and outputs are open.
+The spare flip-flops are clocked by ``core_clk``'s tree and are on no scan chain. Instances are named
+``spare_III_ROLE``. Every placed cell lies within 25 um (Manhattan) of an island in the tile and within 40 um at the
+top, and no island is more than 15 um across (width plus height). ``make check-spares`` measures both on the routed
+layouts.
 
 A change after tape-out is made with the metal-only ECO stage. The change is a folder ``eco/NAME`` with the edit of the
 routed database (``eco.tcl``: new gates mapped onto the nearest free spares of their kind, pins disconnected and
-connected), any patch of the RTL and the bench, and a sign-off configuration named as a variant of its level (for
-example ``bfp_top-revision_0103``) with a ``[frozen]`` table on the base's routed layout. ``make eco-tile ECO=NAME`` or
-``make eco-top ECO=NAME`` applies the patches to a copy, synthesizes it, edits a copy of the routed database, routes
-only the touched nets with every other net held, splices their wiring back, writes DEF, GDS, netlist and SPEF under
-``build/eco/NAME/`` and proves the new netlist equal to the patched RTL; ``make eco-signoff ECO=NAME`` adds the whole
-sign-off of the configuration. The folders ``eco/inverter_pair`` and ``eco/revision_0103`` are two trials that
-rehearse the stage on the 1.2 layouts and belong to no release. The trial ``revision_0103`` rehearsed the revision step
-that release 1.3 now takes. ``eco/start_phase`` is the change of release 1.3.
-
-Release 1.3
------------
-
-Release 1.3 changes the function of the top in its metal and via layers only. Status word 5 bit 2 reports the phase
-in which the batch began, and the revision reads 0x0103 (*Novelda-BFP interface*, section Line output). The
-*Novelda-BFP specification* (section Start phase) gives the logic. The tile is that of release 1.2, and so are the
-top's base layers, pins, outline and ports, so the outline, pins and bump array above stand as they are.
-
-The change is the folder ``eco/start_phase``: the patches of the RTL, the model, the testbench and the own checks'
-expected values, the edit of the routed top (``eco.tcl``) and the sign-off configuration ``bfp_top-start_phase``.
-``make eco-top ECO=start_phase`` applies the patches to a copy of the sources, synthesizes the copy, maps the new
-logic onto spare cells of the routed 1.2 top, routes the touched nets with every other net held, writes the layout
-and the stage's report under ``build/eco/start_phase/`` and proves the new netlist equal to the patched RTL.
-``make signoff`` and ``make release`` now build the ECO and sign off ``bfp_top-start_phase`` as the released top,
-beside the tile's own sign-off, and the top's hand-off views are written from the ECO's database. Release 1.2's top
-stays buildable as before, since ``make top`` still builds its routed layout as the base of the ECO.
-
-The configuration's ``[frozen]`` table starts from the routed DEF of the 1.2 top and keeps ``base_layers``, ``pins``,
-``outline`` and ``ports``. Its goals are no cell added, no cell moved and at most 28 nets rerouted. These are the 26
-nets routed again and two nets left with one pin and no wiring, the output register's old data net (``_16036_``) and
-the tie-low net of revision bit 0.
-
-Spare cells used
-~~~~~~~~~~~~~~~~
-
-The two registers and their next-state logic stand on island 011, beside the flush register and the scan link that
-they join, and the select of bit 322 on island 002, beside ``u_output.line_data_n[322]``. The spare flip-flop has only
-``QN``, so the muxes take the inverted register outputs, and a NAND with the core reset and an inverter give each
-register its synchronous reset.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Island
-     - Cell
-     - Master
-     - Role
-     - Function
-   * - 011
-     - ``spare_011_flop_1``
-     - ``SDFHx1``
-     - flop
-     - ``start_build``
-   * - 011
-     - ``spare_011_aoi``
-     - ``AOI22x1``
-     - aoi
-     - ``start_build``'s load, ``flush_seen`` selects ``phase_seen`` or the held value
-   * - 011
-     - ``spare_011_nand_1``, ``spare_011_inv_small_1``
-     - ``NAND2x1``, ``INVx2``
-     - nand, inv_small
-     - ``start_build``'s reset and its ``D``
-   * - 011
-     - ``spare_011_flop_0``
-     - ``SDFHx1``
-     - flop
-     - ``status_start_build``
-   * - 011
-     - ``spare_011_oai``
-     - ``OAI22x1``
-     - oai
-     - ``status_start_build``'s load, ``flush_seen`` selects ``start_build`` or the held value
-   * - 011
-     - ``spare_011_nand_0``, ``spare_011_inv_small_0``
-     - ``NAND2x1``, ``INVx2``
-     - nand, inv_small
-     - ``status_start_build``'s reset and its ``D``
-   * - 011
-     - ``spare_011_buf_large``
-     - ``BUFx4``
-     - buf_large
-     - carries ``~status_start_build`` to island 002 and to the scan input of ``u_status.build_low[10]``
-   * - 002
-     - ``spare_002_oai``
-     - ``OAI22x1``
-     - oai
-     - the select of bit 322, where ``status_load`` takes ``status_start_build`` in place of the line's bit
-       (``in_data[66]``)
-   * - 002
-     - ``spare_002_inv_small_0``
-     - ``INVx2``
-     - inv_small
-     - drives the data pin of ``u_output.line_data_n[322]``, which holds the bit inverted
-   * - 013
-     - ``spare_013_buf_small``
-     - ``BUFx2``
-     - buf_small
-     - delays ``scan_in[34]`` into the scan input of ``g_stage[6].u_stage.tile_in_data_n[85]``, the first flip-flop of
-       chain 34, whose hold at FF was the thinnest margin of flat timing in release 1.2 (+0.57 ps)
-
-All masters are the RVT cells of the islands (``_ASAP7_75t_R``). The gate that drove the data pin of
-``u_output.line_data_n[322]`` in release 1.2 (``_28851_``, an ``OR2x2``) stays in place with its output open. The
-readers of revision bit 0 move from its tie-low to the tie-high beside it, as the trial ``revision_0103`` did.
-
-The ECO uses 12 of the top's 1,275 spare cells, 2 of its 150 spare flip-flops among them. Island 011 keeps two
-``INVx4``, the ``BUFx2``, two ``NOR2x1`` and the ``XOR2x2`` free. Island 002 keeps the other ``INVx2``, two ``INVx4``,
-the ``BUFx2`` and ``BUFx4``, two ``NAND2x1``, two ``NOR2x1``, the ``XOR2x2``, the ``AOI22x1`` and both ``SDFHx1`` free.
-Island 013 keeps all but its ``BUFx2``. The other 72 islands of the top and the tile's 40 islands are untouched. A spare cell that the ECO connects is a
-functional cell from now on, and the project's checks and counts tell used spares from free ones by their
+connected), any patches of the RTL, the revision statement, the model and the bench, and a sign-off configuration
+named as a variant of its level (for example ``bfp_top-revision_0201``) with a ``[frozen]`` table on the base's routed
+layout. ``make eco-tile ECO=NAME`` or ``make eco-top ECO=NAME`` applies the patches to a copy, synthesizes it, edits a
+copy of the routed database, routes only the touched nets with every other net held, splices their wiring back,
+writes DEF, GDS, netlist and SPEF under ``build/eco/NAME/`` and proves the new netlist equal to the patched RTL.
+``make eco-signoff ECO=NAME`` adds the whole sign-off of the configuration. A spare cell that an ECO connects is a
+functional cell from then on, and the project's checks and counts tell used spares from free ones by their
 connections, not by their name.
 
-Masks
-~~~~~
+Two trials rehearse the stage on the layouts of release 2.0 and belong to no release:
 
-Against release 1.2 the change rewrites twelve masks, V1 to M7. M1, V7 to M9 and every base layer stay those of
-release 1.2. The scan net of chain 34 ran on M6 and M7 in release 1.2 and is routed again below them. The wire and
-vias removed and added, against the routed DEF of the 1.2 top:
+* ``eco/inverter_pair`` puts two spare inverters of the tile in series into the data input of
+  ``input_queue.g_entry[1].entry_data[126]``, with the RTL unchanged.
+* ``eco/revision_0201`` steps the top's revision from 0x0200 to 0x0201 in metal. The readers of bit 0 move from its
+  tie-low to the tie-high beside it, and the RTL package and the statement are patched in the trial's copy of the
+  sources. Its configuration allows no cell added or moved and at most two nets rerouted.
 
-.. list-table::
-   :header-rows: 1
+Release 2.0
+-----------
 
-   * - Layer
-     - Removed
-     - Added
-   * - V1
-     - 46 vias
-     - 60 vias
-   * - M2
-     - 40.10 um
-     - 119.97 um
-   * - V2
-     - 80 vias
-     - 123 vias
-   * - M3
-     - 68.10 um
-     - 143.89 um
-   * - V3
-     - 51 vias
-     - 60 vias
-   * - M4
-     - 105.82 um
-     - 182.38 um
-   * - V4
-     - 7 vias
-     - 13 vias
-   * - M5
-     - 13.20 um
-     - 44.69 um
-   * - V5
-     - 4 vias
-     - 4 vias
-   * - M6
-     - 26.74 um
-     - 5.90 um
-   * - V6
-     - 4 vias
-     - none
-   * - M7
-     - 16.90 um
-     - none
+Release 2.0 builds the start-phase logic of release 1.3 from the RTL. The two start-phase registers and the select of
+status word 5 bit 2 are part of the top's RTL, the reference model and the top testbench (*Novelda-BFP
+specification*, section Start phase). The revision reads 0x0200 and is stated in ``release/revision.svh`` (section
+Revision and spare cells). The function is that of release 1.3 but for the revision.
 
-Scan
-~~~~
+Equivalence checking proves the top RTL equal to that of release 1.3, with its start-phase patch applied and its
+revision set to 0x0200 (``make prove-fold``). ``make prove-fold-fault`` plants release 1.3's fault patch of the
+start-phase load (``start_from_phase_build.patch``) in a copy of the RTL, and passes only when the proof against
+release 1.3 fails while the copy still proves against its own RTL. Both targets read release 1.3's sources from
+commit 908a7c1, so the clone must hold that commit.
 
-Both spare flip-flops join chain 35 in place of its link from ``u_status.build_low[11]`` to
-``u_status.build_low[10]``, a link between two of the top's own ``core_clk`` flip-flops beside island 011. Chain 35
-grows from 1,666 to 1,668 flip-flops, with ``start_build`` 840th and ``status_start_build`` 841st from
-``scan_in[35]``. Their two inverting stages leave the chain's polarity as it was, and the link on to
-``u_status.build_low[10]`` runs through ``spare_011_buf_large``. Every other chain keeps its flip-flops and length. The shift protocol (section
-Test) takes 1,668 cycles.
-
-Timing of the touched nets
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ECO stage times the top after the edit on the flow's parasitics. Every touched net stays under the 80 ps slew
-limit, at most 66.0 ps at SS (``eco_start_q_n``) and 36.3 ps at FF. The least setup slack at SS through a touched net
-is +227.1 ps and the least hold slack at FF +19.9 ps (the scan input of chain 34's first flip-flop, behind
-its buffer), and the new scan link into ``spare_011_flop_0/SI`` has +26.8 ps of hold. The top's worst setup slack is
-+27.9 ps at SS before and after the edit, and its worst hold slack at FF rises from +3.6 ps to +5.9 ps. The README
-gives the sign-off figures of the release.
+The tile is release 1.2's routed tile, byte for byte (DEF MD5 cba94303). The top is synthesized and laid out again on
+the floorplan and recipe of release 1.2. Its outline, pins, tile places, channels, power grid, clock trunks and spare
+plan are unchanged, so the outline, pins and bump array above stand as they are. The two start-phase registers are
+ordinary flip-flops of the top, stitched into the ``core_clk`` chains, and the top keeps its 38 chains. Every spare
+cell of both levels is free. The README gives the sign-off figures of the release.
 
 Rebuilding
 ----------
 
 From a checkout, with the tools that the README lists: ``make tile`` builds the tile to GDS, ``make tile-views`` its
-abstract and timing views, ``make top`` the routed top of release 1.2 around them, ``make eco-top ECO=start_phase``
-the top of release 1.3 on it, and ``make views`` all hand-off views with their trial. ``make signoff`` rebuilds both
-levels from the RTL, builds the ECO, and runs the whole sign-off of the tile and of ``bfp_top-start_phase`` and the
-project's own checks on the changed top. ``make release`` adds the hand-off views and both sign-offs again with the
-release bars. The router's results repeat exactly at its fixed thread count (8), so a rebuild gives the same DEFs.
+abstract and timing views, ``make top`` the routed top around them, and ``make views`` the hand-off views of both
+levels with their trial. ``make signoff`` rebuilds both levels from the RTL and runs the whole sign-off of ``bfp_tile``
+and ``bfp_top``, the project's own checks and the fold proof (``make prove-fold``, ``make prove-fold-fault``).
+``make release`` adds the hand-off views and both sign-offs again with the release bars. The router's results repeat
+exactly at its fixed thread count (8), so a rebuild gives the same DEFs.
+
+Earlier releases
+----------------
+
+An earlier release is built from a fresh clone at its commit with that tree's own ``make release``, and is judged
+against the limits that the same tree includes. Release 1.2 (commit d4a81d5) writes its routed top to
+``build/bfp_top/final/bfp_top.def``. Release 1.3 (commit 908a7c1) builds that top as its base and then its own top,
+the metal-only ECO ``start_phase``, into ``build/eco/start_phase/final/bfp_top.def``, and signs it off as the
+configuration ``bfp_top-start_phase``. Its changes of the RTL, the model and the testbench are patches in
+``eco/start_phase/`` of that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Commit
+     - Revision
+     - Top DEF (MD5)
+     - Tile DEF (MD5)
+   * - 1.2
+     - d4a81d5
+     - 0x0102
+     - 1a3f2522
+     - cba94303
+   * - 1.3
+     - 908a7c1
+     - 0x0103
+     - 7e243894
+     - cba94303

@@ -211,8 +211,8 @@ or reset, kept in 32 bits (modulo 2\ :sup:`32`) and zero-extended.
        bit 2 set when the batch began in the BUILD phase
    * - 6
      - ``[399:384]``
-     - revision, the major number in the word's bits ``[15:8]`` and the minor number in ``[7:0]``, ``16'h0103`` in
-       release 1.3
+     - revision, the major number in the word's bits ``[15:8]`` and the minor number in ``[7:0]``, ``16'h0200`` in
+       release 2.0
    * - 6
      - ``[447:400]``
      - zero
@@ -226,9 +226,10 @@ after a core reset reports bit 2 as 0. Bits 0 and 2 of word 5 differ when the ba
 began. A batch that changed phase and went back before its flush shows them equal, and words 1 and 4 can then both
 be non-zero.
 
-The revision is a constant of the design and is the same on every status beat. Release 1.2 reports bit 2 of word 5
-as 0 on every status beat and the revision as ``16'h0102``. Every other bit of the status beat, and every line, is
-the same in both releases.
+The revision is a constant of the design and is the same on every status beat. Release 1.3 differs from release 2.0
+only in the revision, which it reports as ``16'h0103``. Release 1.2 reports bit 2 of word 5 as 0 on every status beat
+and the revision as ``16'h0102``. Every other bit of the status beat, and every line, is the same in all three
+releases.
 
 The number of lines in a batch depends on how the dispatcher spread the probe tuples over the tiles, so word 3 can
 only be compared with the lines counted at the port. With ``n`` survivors in a partition it lies between
