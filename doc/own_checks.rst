@@ -54,12 +54,13 @@ Checks
        free cells is reported only, since every ECO takes cells from an island
    * - ``revision_nets.py``
      - ``check-revision``
-     - Reads the top's netlist as the router writes it from the final layout, and the final DEF. For each of the 16
-       bits of ``REVISION`` (``rtl/bfp_revision_pkg.sv``) both ties of ``u_output.u_revision.g_bit[N].pair`` must
-       exist and exactly one of them must drive a net that is read. That net is traced through combinational cells
-       and must reach the ``D`` pin of ``u_output.line_data_n[384+N]`` and no other register. The tie that is read
-       must match the bit (``tie_high`` for 1). In the DEF both ties must stand in one row, abutting or at most one
-       cell width apart.
+     - Reads the top's netlist as the router writes it from the final layout, and the final DEF. The expected value
+       is the release's revision statement (``BFP_RELEASE_REVISION`` in ``release/revision.svh``), which the top
+       bench, the model and the four-state reset check also read, and not the RTL package. For each of its 16 bits
+       both ties of ``u_output.u_revision.g_bit[N].pair`` must exist and exactly one of them must drive a net that
+       is read. That net is traced through combinational cells and must reach the ``D`` pin of
+       ``u_output.line_data_n[384+N]`` and no other register. The tie that is read must match the bit (``tie_high``
+       for 1). In the DEF both ties must stand in one row, abutting or at most one cell width apart.
      - every bit
    * - ``xcheck_tile_tb.sv``, ``xcheck_top_tb.sv``
      - ``check-xcheck-tile``, ``check-xcheck-top``
@@ -68,9 +69,17 @@ Checks
        control outputs are then checked in every cycle (``in_credit``, ``line_valid``, ``line_user`` of the tile;
        ``s_row*_tready``, ``m_line_tvalid``, ``m_line_tlast``, ``m_line_tuser``, ``m_line_tkeep`` of the top). The
        first beat taken after reset is a probe, which must give no line and a marker or status beat with known data
-       and no survivor, as design review cases R6 and R7 require.
+       and no survivor, as design review cases R6 and R7 require. The status beat must carry the revision of the
+       release's statement, which the top's testbench includes from ``release/revision.svh`` of the sources it
+       checks.
      - no unknown bit from the end of reset, at the tile until 600 cycles after the probe, at the top for at least 600
        cycles and until the status beat
+   * - ``bfp_top_tb.sv`` with the patches ``tests/faults/start_*.patch``
+     - ``check-bench-faults``
+     - Runs the top bench's ``status`` test in the simulator on a copy of the sources, then on one more copy for
+       each fault patch. The clean copy must end with ``BENCH PASS``. Each patched copy must fail with the bench's
+       message for the fault (``start phase bit`` for both). A run that the time limit of 300 s ends is a miss.
+     - clean run passes, every fault caught
    * - ``slvt_share.py``
      - ``check-slvt``
      - SLVT cells over all standard cells of each level's final DEF or netlist, and of the block of eight tiles and
@@ -95,6 +104,16 @@ Checks
        holds ``scan_en`` constant in every mode. A flip-flop that still gets no clock edge is listed as not checked.
        The late derate in force on the clock cells of the launch clock paths is measured the same way.
 
+       The port budgets count from the register nearest the mean clock arrival over the top's own registers
+       (*Novelda-BFP specification*, section Port budgets), every instance outside ``u_tile0`` to ``u_tile7``, as
+       the top's constraints pick it in the top's own sign-off, where the tiles are timing views. Flat, the constraints' helper ``at_mean_arrival`` would take the tile
+       registers into the mean as well and pick a tile register, which arrives earlier. The script therefore
+       replaces the helper while the constraints are read and prints the chosen pin and its arrival for each
+       clock. In the shift sessions ``scan_en`` is free while the arrivals are read, so that the registers behind
+       the clock gates count, as in sign-off. A clock with port budgets that reaches no top register, a top
+       register on the falling edge and a top latch other than a clock gate each stop the session. The tile alone
+       keeps the helper.
+
        Three more sessions (``aged_tile``, ``aged_top``, ``aged_flat``) are setup analyses at SS in ``func`` with
        the aging factor on every cell, clock cells too: the requirement's 4% late derate on cell delays for setup,
        which the long-life file keeps off clock cells so that no hold check is aged. They time the tile alone on
@@ -102,6 +121,18 @@ Checks
        there; it is judged in the four sessions above.
      - WNS at least 0, late data derate 1.092 at SS and 1.05 at FF, early derate 0.95, launch clock derate 1.05
        (1.092 in the aged sessions), skew at most 100 ps
+   * - ``hold_trace.tcl``, ``hold_classes.py``
+     - ``flat-hold-trace``, ``flat-hold-classes``
+     - The flat session of ``func`` at FF with the worst hold paths in full, the endpoints that ``TRACE_PINS``
+       names, and a table of the 500 worst hold paths of each clock: slack, start, end, the clock arrival at both
+       ends, and the tile pins where a path enters or leaves a tile. ``hold_classes.py`` sorts the 20 worst
+       endpoints of the top into scan (``SI``, ``SE``, ``scan_*``), feedthrough (``ft_*`` and the feedthrough's
+       registers), port, tile boundary and internal paths, in that order of precedence, and sets beside
+       each the hold slack of the top's repairing stage (``4_cts`` on placement parasitics at FF) and of its
+       sign-off at FF on the same top-level endpoint, the tile pin for a path that ends inside a tile. It gives each
+       class's drop from the stage to sign-off over all the top's endpoints and over those that the stage put less
+       than 5 ps above the repair's margin. Paths that stay inside one tile are only counted.
+     - none (a report); it stops on a missing or unreadable table, stage report or sign-off table
    * - ``ir_sum.py``
      - ``check-ir``
      - Sum of the worst static drop of the tile and of the top (figure ``ir_drop_mv`` of each level's sign-off
@@ -280,7 +311,12 @@ outside the repository.
    * - ``flat_timing.tcl``
      - Tile constraints whose long-life set-up lacks the aging derate: the late derate in force at SS read 1.05
        instead of 1.092. The aged tile session on the tile's SPEF with every capacitance four times its value:
-       setup WNS -323.57 ps, a miss, status 1.
+       setup WNS -323.57 ps, a miss, status 1. The 1.3 top's netlist with all 7,856 of its flip-flops renamed into
+       the scope of ``u_tile0``: the ``func`` session at FF stopped while reading the constraints (``core_clk
+       reaches no top register (46277 in the tiles), so the port budgets have no reference``), status 1.
+   * - ``hold_classes.py``
+     - A hold table whose header names ``capture`` for ``capture_ps``, an empty stage report and a missing sign-off
+       table each stopped it with status 1.
    * - ``check-sources``
      - The top's committed feed points of the 21.6 um M9 mesh against the routed top with the 10.8 um mesh: the files
        differed at line 5 and the target stopped.
@@ -348,6 +384,13 @@ outside the repository.
    * - ``xcheck_top_tb.sv`` on the 1.3 top
      - The patched RTL of release 1.3 with the testbench's 1.2 expectation: ``xcheck: revision 0103, not 0102``,
        status 1.
+   * - ``revision_nets.py`` with the revision statement
+     - The 1.3 top's final layout against the 2.0 statement (0x0200): bits 0, 1 and 8 read ``tie_high`` for a 0 and
+       bit 9 ``tie_low`` for a 1, 4 misses, status 1. The same layout against a statement of 0x0103 passed. A missing
+       statement, one without ``BFP_RELEASE_REVISION`` and one whose value is wider than 16 bits each stopped the
+       script with status 1.
+   * - ``xcheck_top_tb.sv`` with the revision statement
+     - The 2.0 RTL (0x0200) with a statement of 0x0201: ``xcheck: revision 0200, not 0201``, status 1.
    * - ``eco_report.py``
      - A net table with one touched net's slew raised to 90 ps at SS: ``MISS ... slew 90.0 ps at SS, over 80 ps``,
        status 1, and a proof log without a verdict: ``equivalence with the patched RTL: NOT proved``, status 1.
@@ -355,17 +398,23 @@ outside the repository.
      - The 1.3 top's DEF with one special wire of the grid moved: ``the special nets differ between the base and the
        ECO``, status 1.
 
-The release's top bench checks status word 5 bit 2 with two fault patches in ``eco/start_phase/faults/``, each
-applied on top of the release's RTL patch. Loading ``start_build`` from the dispatcher's ``phase_build`` fails the
-two cases with a phase pair right after a flush pair (``start phase bit 1, expected 0`` and ``start phase bit 0,
-expected 1``). Copying bit 0 into bit 2 fails the cases that change phase within a batch.
+The top bench checks status word 5 bit 2 against two fault patches in ``tests/faults/``, which
+``check-bench-faults`` applies to copies of the sources. Loading ``start_build`` from the dispatcher's
+``phase_build`` (``start_from_phase_build.patch``) and copying bit 0 into bit 2 (``start_copies_phase.patch``) both
+fail the ``status`` run with ``start phase bit 1, expected 0`` at batch 1 and ``start phase bit 0, expected 1`` at
+batch 2, status 1. The clean copy passes. The whole target takes 2 to 4 s. With the expected message set to one
+that the bench never prints, the target stopped at the first patch (``start_from_phase_build not caught by the
+status run``), and a copy whose RTL package gives 0x0201 against the statement's 0x0200 failed the clean run
+(``status revision 0201, expected 0200``).
 
 Checks of an ECO's top
 ----------------------
 
 ``ECO_CHECK=NAME`` points the checks of the top at the metal-only ECO in ``build/eco/NAME``: its final DEF,
-parasitics and database, its sign-off report, and its patched copy of the sources, whose ``checks.patch`` changes
-the expected values (the revision of the four-state reset check). ``make signoff`` runs ``own-checks
-ECO_CHECK=start_phase`` for release 1.3, into ``build/checks/eco_start_phase``. ``check-trunks-top`` gives the top's
-clock wire by layer from its final DEF, and ``flat-hold-trace`` reports the worst hold paths of flat timing at FF
-with both clock paths through both levels, and the endpoints that ``TRACE_PINS`` names.
+parasitics and database, its sign-off report, and its patched copy of the sources. An ECO that steps the revision
+patches the statement ``release/revision.svh`` in its copy, so that the top bench, the model, the four-state reset
+check and the revision-net check of the copy expect the new value. A ``checks.patch`` changes any other expected
+value. ``make signoff`` runs ``own-checks ECO_CHECK=start_phase`` for release 1.3, into
+``build/checks/eco_start_phase``. ``check-trunks-top`` gives the top's clock wire by layer from its final DEF, and
+``flat-hold-trace`` reports the worst hold paths of flat timing at FF with both clock paths through both levels, and
+the endpoints that ``TRACE_PINS`` names.

@@ -1,7 +1,7 @@
 # own checks of both levels, beside the sign-off command
 .PHONY: own-checks check-netlist-tile check-netlist-top check-scan-tile check-scan-top check-xcheck-tile \
 	check-xcheck-top check-slvt check-channels check-flat-timing check-ir cell-counts check-spares check-spares-tile \
-	check-spares-top check-revision check-trunks-top flat-hold-trace
+	check-spares-top check-revision check-trunks-top flat-hold-trace flat-hold-classes check-bench-faults
 
 # A metal-only ECO of the top stands in for the routed top with ECO_CHECK=NAME: its final DEF, parasitics and
 # database, its sign-off run, and its patched copy of the sources for the checks that read the top's RTL or
@@ -27,6 +27,8 @@ IR_SUM_LIMIT := 12.6
 SPARE_TILE_LIMIT := 25
 SPARE_TOP_LIMIT := 40
 SPARE_SHARE := 1.0 2.5
+# width plus height of one island's box in um: 17 cells in two rows are about 6 um across
+SPARE_EXTENT := 15
 
 # final layouts and parasitics of both levels
 # A placed top can stand in for the final one: CHECK_TOP_LAYOUT=its DEF and CHECK_TOP_SPEF_KIND=estimate,
@@ -51,7 +53,7 @@ CHECK_TOP_SYNTH ?= $(BUILD)/bfp_top/synth
 CHECK_TOP_PLACED ?= $(TOP_RESULTS)
 
 own-checks: check-scan-tile check-scan-top check-xcheck-tile check-xcheck-top check-slvt check-channels \
-	check-flat-timing check-ir cell-counts check-spares check-revision check-trunks-top
+	check-flat-timing check-ir cell-counts check-spares check-revision check-trunks-top check-bench-faults
 
 # netlists of the layouts, written by the router without fill, decap and tap cells
 check-netlist-tile:
@@ -84,15 +86,15 @@ CHECK_CELL_LEFS := $(addprefix $(CHECK_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121
 check-spares: check-spares-tile check-spares-top
 check-spares-tile:
 	python3 scripts/spare_islands.py --def $(CHECK_TILE_LAYOUT) $(addprefix --lef ,$(CHECK_CELL_LEFS)) \
-		--limit $(SPARE_TILE_LIMIT) --share $(SPARE_SHARE)
+		--limit $(SPARE_TILE_LIMIT) --share $(SPARE_SHARE) --extent-limit $(SPARE_EXTENT)
 check-spares-top:
 	python3 scripts/spare_islands.py --def $(CHECK_TOP_LAYOUT) $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_TILE_LEF)) \
-		--limit $(SPARE_TOP_LIMIT) --share $(SPARE_SHARE)
+		--limit $(SPARE_TOP_LIMIT) --share $(SPARE_SHARE) --extent-limit $(SPARE_EXTENT)
 
 # revision field of the top: one tie of each pair read, up to its bit of the output register, the pair side by side
 check-revision: check-netlist-top
 	python3 scripts/revision_nets.py --netlist $(CHECKS)/bfp_top/bfp_top.v --def $(CHECK_TOP_LAYOUT) \
-		$(addprefix --lef ,$(CHECK_CELL_LEFS)) --package $(CHECK_SOURCES)/rtl/bfp_revision_pkg.sv
+		$(addprefix --lef ,$(CHECK_CELL_LEFS)) --statement $(CHECK_SOURCES)/release/revision.svh
 
 # four-state run of the RTL from all X through a reset of the minimum length
 # $(call xcheck,LEVEL,SOURCES,ROOT): ROOT holds the models and the testbench
@@ -100,7 +102,8 @@ XCHECK_MODELS := macros/fakeram_256x64.sv macros/fakeregfile_64x64.sv tb/models/
 	tb/models/TIEHIx1_ASAP7_75t_R.sv tb/models/TIELOx1_ASAP7_75t_R.sv
 xcheck = test -n "$(strip $(2))" || { echo "xcheck: no RTL sources of the $(1)"; exit 1; }; \
 	mkdir -p $(CHECKS)/xcheck_$(1) && \
-	printf '%s\n' $(2) $(addprefix $(3)/,$(XCHECK_MODELS) scripts/xcheck_$(1)_tb.sv) > $(CHECKS)/xcheck_$(1)/files.f && \
+	printf '%s\n' $(2) $(addprefix $(3)/,$(XCHECK_MODELS) scripts/xcheck_$(1)_tb.sv) +incdir+$(CHECK_SOURCES)/release \
+		> $(CHECKS)/xcheck_$(1)/files.f && \
 	status=0 && { $(call simulate,$(CHECKS)/xcheck_$(1)/files.f,xcheck_$(1)_tb,1) > $(CHECKS)/xcheck_$(1)/simulation.log 2>&1 \
 		|| status=$$?; } && \
 	{ grep "xcheck:" $(CHECKS)/xcheck_$(1)/simulation.log || true; } && \
@@ -109,6 +112,41 @@ check-xcheck-tile:
 	$(call xcheck,tile,$(TILE_RTL),.)
 check-xcheck-top:
 	$(call xcheck,top,$(CHECK_TOP_RTL),$(CHECK_SOURCES))
+
+# the top bench's status run on a copy of the sources, clean and with each fault patch of tests/faults
+# The clean copy must pass. A patched copy must fail with the bench's message for the fault, and a run that
+# the time limit ends counts as not caught, whatever it printed.
+BENCH_FAULTS := start_from_phase_build start_copies_phase
+BENCH_FAULT_SAYS := start phase bit
+BENCH_FAULT_TEST := status
+BENCH_FAULT_LIMIT_S := 300
+BENCH_FAULT_COPIED := rtl tb macros release
+BENCH_FAULT_DESIGN = $(CHECK_SOURCES)/designs/bfp_top.json
+bench_fault_json = $(shell python3 -c "import json; d = json.load(open('$(BENCH_FAULT_DESIGN)')); print(' '.join($(1)))")
+BENCH_FAULT_FILES = $(call bench_fault_json,d['files'] + d['bench']['files'])
+BENCH_FAULT_INCS = $(call bench_fault_json,d['inc'] + d['bench']['inc'])
+check-bench-faults: bench-fault-clean $(addprefix bench-fault-,$(BENCH_FAULTS))
+bench_fault_work = $(CHECKS)/bench_faults/$*
+bench-fault-%: FORCE
+	@test -n "$(strip $(BENCH_FAULT_FILES))" || { echo "bench faults: no files in $(BENCH_FAULT_DESIGN)"; exit 1; }
+	rm -rf $(bench_fault_work)
+	mkdir -p $(bench_fault_work)
+	cp -r $(addprefix $(CHECK_SOURCES)/,$(BENCH_FAULT_COPIED)) $(bench_fault_work)/
+	$(if $(filter-out clean,$*),patch -d $(bench_fault_work) -p1 --forward --batch --no-backup-if-mismatch \
+		< tests/faults/$*.patch > $(bench_fault_work)/patch.log 2>&1 || { cat $(bench_fault_work)/patch.log; exit 1; })
+	printf '%s\n' $(addprefix $(bench_fault_work)/,$(XCHECK_MODELS) $(BENCH_FAULT_FILES)) \
+		$(addprefix +incdir+$(bench_fault_work)/,$(BENCH_FAULT_INCS)) > $(bench_fault_work)/files.f
+	status=0 && { timeout $(BENCH_FAULT_LIMIT_S) $(call simulate,$(bench_fault_work)/files.f,bfp_top_tb,1) \
+		+test=$(BENCH_FAULT_TEST) > $(bench_fault_work)/simulation.log 2>&1 || status=$$?; } && \
+	{ grep -m 3 "$(BENCH_FAULT_SAYS)\|^ERROR\|^BENCH" $(bench_fault_work)/simulation.log || true; } && \
+	if [ "$*" = clean ]; then \
+		test $$status -eq 0 && grep -q "^BENCH PASS" $(bench_fault_work)/simulation.log \
+			|| { echo "bench faults: the clean $(BENCH_FAULT_TEST) run failed, status $$status"; exit 1; }; \
+	else \
+		test $$status -ne 0 -a $$status -ne 124 && grep -q "$(BENCH_FAULT_SAYS)" $(bench_fault_work)/simulation.log \
+			|| { echo "bench faults: $* not caught by the $(BENCH_FAULT_TEST) run, status $$status"; exit 1; }; \
+	fi && \
+	echo "bench faults: $* as expected, status $$status"
 
 # SLVT share of each level and of the block of eight tiles and the top
 check-slvt:
@@ -225,10 +263,26 @@ hold-margin: check-netlist-tile
 
 # worst hold endpoints of flat timing at FF, with both clock paths through both levels, and the endpoints
 # named in TRACE_PINS
+TRACE_LIST ?= 40
 flat-hold-trace: check-netlist-tile check-netlist-top
 	mkdir -p $(CHECKS)/flat
 	FLAT_MODE=func FLAT_CORNER=FF FLAT_REPORT=$(CHECKS)/flat/trace_func_FF.rpt TRACE_REPORT=$(CHECKS)/flat/hold_trace.rpt \
+		TRACE_TABLE=$(CHECKS)/flat/hold_table.tsv TRACE_LIST=$(TRACE_LIST) \
 		FLAT_TILE_NETLIST=$(CHECKS)/bfp_tile/bfp_tile.v FLAT_TILE_SPEF=$(CHECK_TILE_SPEF) \
 		FLAT_TOP_NETLIST=$(CHECKS)/bfp_top/bfp_top.v FLAT_TOP_SPEF=$(CHECK_TOP_SPEF) TRACE_PINS='$(TRACE_PINS)' \
 		$(call timing_run,scripts/hold_trace.tcl,$(CHECKS)/flat/hold_trace.log) || { tail -5 $(CHECKS)/flat/hold_trace.log; exit 1; }
 	grep -A3 "^Endpoint" $(CHECKS)/flat/hold_trace.rpt | head -12
+
+# the worst flat hold endpoints of the trace by class, beside the top's repairing stage (the hold repair after the
+# tree, 4_cts on placement parasitics at FF) and its sign-off at FF, both read on the top-level endpoint
+CHECK_TOP_SIGNOFF_TIMING ?= $(dir $(CHECK_TOP_REPORT))timing/func/FF/sta.tsv
+flat-hold-classes: flat-hold-trace
+	mkdir -p $(CHECKS)/hold_top
+	$(call layout_script,bfp_top,$(abspath $(CHECKS)/hold_top/flow),scripts/endpoint_slack.tcl) REPORT_STAGE=4_cts \
+		RESULTS_DIR=$(abspath $(CHECK_TOP_RESULTS)) TILE_VIEWS=$(abspath $(TOP_TILE_VIEWS)) \
+		SLACK_OUT=$(abspath $(CHECKS)/hold_top/stage.rpt) > $(CHECKS)/hold_top/stage.log 2>&1 \
+		|| { tail -20 $(CHECKS)/hold_top/stage.log; exit 1; }
+	python3 scripts/hold_classes.py --table $(CHECKS)/flat/hold_table.tsv --stage $(CHECKS)/hold_top/stage.rpt \
+		--signoff $(CHECK_TOP_SIGNOFF_TIMING) \
+		--margin-ps $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/bfp_top/config.mk) > $(CHECKS)/hold_top/classes.rpt
+	cat $(CHECKS)/hold_top/classes.rpt

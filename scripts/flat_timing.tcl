@@ -124,7 +124,102 @@ proc set_timing_derate {args} {
 set ::env(SIGNOFF_MODE) $mode
 set ::env(SIGNOFF_CORNER) $corner
 set ::clock_tree_built 1
-read_sdc [setting FLAT_SDC constraints/$level.sdc]
+
+# port budget reference
+# The top's port budgets count from the register nearest the mean clock arrival over the top's own registers,
+# which is what at_mean_arrival picks when the tiles are timing views. Flat, that helper would also average
+# the tile registers and pick one of them, which arrives earlier. So whenever the constraints source a file
+# that defines at_mean_arrival, it is replaced by top_reference, which leaves the tiles out. The tile alone
+# keeps the helper.
+set references 0
+proc register_arrival {pin edge} {
+    set times [lmap side {min max} { get_property $pin arrival_${side}_$edge }]
+    if {[llength [lsearch -all -not -regexp $times {^-?[0-9.]+(e[-+]?[0-9]+)?$}]]} { return "" }
+    expr {([lindex $times 0] + [lindex $times 1]) / 2.0}
+}
+
+proc in_tile {pin} {
+    set name [get_full_name [$pin instance]]
+    foreach tile $::tiles {
+        if {$name eq $tile || [string match $tile/* $name]} { return 1 }
+    }
+    return 0
+}
+
+proc top_reference {clock_name} {
+    set clock [get_clocks -quiet $clock_name]
+    if {[llength $clock] != 1} { error "at_mean_arrival: no single clock $clock_name" }
+    set name [get_name $clock]
+    set_propagated_clock [all_clocks]
+
+    # In shift the constraints hold scan_en at 1, and OpenSTA passes no edge through a clock gate held open.
+    # The registers behind the gates would then drop out of the mean, which sign-off counts, so scan_en is
+    # freed while the arrivals are read.
+    if {$::mode eq "shift"} { unset_case_analysis [get_ports scan_en] }
+    set tile_registers 0
+    set unclocked 0
+    foreach pin [all_registers -fall_clock $name -edge_triggered -clock_pins] {
+        if {![in_tile $pin]} { error "at_mean_arrival: $name: top register [get_full_name $pin] is clocked on the falling edge" }
+    }
+    foreach pin [all_registers -clock $name -level_sensitive -clock_pins] {
+        if {![in_tile $pin] && ![string match ICG* [get_property [$pin instance] ref_name]]} {
+            error "at_mean_arrival: $name: top latch [get_full_name $pin] is no clock gate"
+        }
+    }
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $name -edge_triggered -clock_pins] {
+        if {[in_tile $pin]} {
+            incr tile_registers
+            continue
+        }
+        set arrival [register_arrival $pin rise]
+        if {$arrival eq ""} {
+            incr unclocked
+            continue
+        }
+        lappend arrivals [list [get_full_name $pin] $pin $arrival]
+    }
+    if {$::mode eq "shift"} { set_case_analysis 1 [get_ports scan_en] }
+    if {![llength $arrivals]} {
+        error "at_mean_arrival: $name reaches no top register ($tile_registers in the tiles), so the port budgets have no reference"
+    }
+
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals { lindex $entry 2 }]] / [llength $arrivals]}]
+    set ranked [lmap entry $arrivals { list [expr {abs([lindex $entry 2] - $mean)}] {*}$entry }]
+    lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap label pin arrival
+    note [format "reference %s %s at %.2f ps, mean %.2f ps over %d top registers (%d in the tiles, %d unclocked left out)" \
+        $name $label $arrival $mean [llength $arrivals] $tile_registers $unclocked]
+    incr ::references
+    list -clock $name -reference_pin $pin
+}
+
+proc tile_reference {clock_name} {
+    set words [signoff_at_mean_arrival $clock_name]
+    set at [lsearch -exact $words -reference_pin]
+    if {$at >= 0} {
+        set pin [lindex $words $at+1]
+        note [format "reference %s %s at %.2f ps, as the constraints' helper picks it" [lindex $words 1] \
+            [get_full_name $pin] [register_arrival $pin rise]]
+        incr ::references
+    }
+    return $words
+}
+
+rename source flat_source
+proc source {args} {
+    catch {uplevel 1 [list flat_source {*}$args]} result options
+    if {[llength [info procs ::at_mean_arrival]]} {
+        if {[llength [info commands ::signoff_at_mean_arrival]]} { rename ::signoff_at_mean_arrival {} }
+        rename ::at_mean_arrival ::signoff_at_mean_arrival
+        interp alias {} ::at_mean_arrival {} [expr {[llength $::tiles] ? "top_reference" : "tile_reference"}]
+    }
+    return -options $options $result
+}
+set read [catch {read_sdc [setting FLAT_SDC constraints/$level.sdc]} message]
+rename source {}
+rename flat_source source
+if {$read} { fail "constraints: $message" }
+if {[llength $tiles] && !$references} { fail "the top's constraints took no port budget reference from at_mean_arrival" }
 set_propagated_clock [all_clocks]
 
 # OpenSTA passes no edge through a clock gate whose enable is held at 1, so shift mode would leave the

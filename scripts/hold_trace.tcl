@@ -63,5 +63,54 @@ if {[info exists ::env(TRACE_PINS)]} {
     }
 }
 close $channel
+
+# TRACE_TABLE: the TRACE_TABLE_PATHS worst hold paths of each clock, an endpoint each, with the clock arrivals at
+# both ends, the tile pins where the path enters and leaves a tile (the net of the first and last pin inside it,
+# which carries the port's name), and whether it runs through the feedthrough
+if {[info exists ::env(TRACE_TABLE)] && $::env(TRACE_TABLE) ne ""} {
+    proc clock_arrival {pin side} {
+        if {[get_property $pin is_port]} { return "" }
+        set clock_pin [[$pin instance] find_pin CLK]
+        if {$clock_pin eq "NULL"} { set clock_pin [[$pin instance] find_pin clk] }
+        if {$clock_pin eq "NULL"} { return "" }
+        format %.2f [get_property $clock_pin arrival_${side}_rise]
+    }
+    # Reading a pin's arrival can redo the search and free the paths found, so the paths are read first.
+    set found {}
+    set table_paths [expr {[info exists ::env(TRACE_TABLE_PATHS)] ? $::env(TRACE_TABLE_PATHS) : 500}]
+    foreach path [find_timing_paths -path_delay min -group_path_count $table_paths -endpoint_path_count 1] {
+        set points [get_property $path points]
+        lappend found [list [get_property $path slack] [get_property $path startpoint] [get_property $path endpoint] \
+            [get_property [lindex $points 0] arrival] [lmap point $points { get_property $point pin }]]
+    }
+    if {![llength $found]} {
+        puts stderr "hold_trace: no hold path for the table"
+        exit 1
+    }
+    set table [open $::env(TRACE_TABLE) w]
+    puts $table [join {slack startpoint endpoint launch_ps capture_ps entry exit feedthrough} \t]
+    foreach entry $found {
+        lassign $entry slack start end first pins
+        set launch [expr {[get_property $start is_port] ? [format %.2f $first] : [clock_arrival $start min]}]
+        set inside [expr {[regexp {^(u_tile[0-9]+)/} [get_full_name $start] -> tile] ? $tile : ""}]
+        set entries {}
+        set exits {}
+        set feedthrough 0
+        foreach pin $pins {
+            set name [get_full_name $pin]
+            set now [expr {[regexp {^(u_tile[0-9]+)/} $name -> tile] ? $tile : ""}]
+            if {$now ne $inside} {
+                if {$now ne ""} { lappend entries [get_full_name [get_nets -of_objects $pin]] }
+                if {$inside ne ""} { lappend exits [get_full_name [get_nets -of_objects $last]] }
+            }
+            set inside $now
+            set last $pin
+            if {[regexp {^(ft_|u_feedthrough_)} $name]} { set feedthrough 1 }
+        }
+        puts $table [join [list [format %.2f $slack] [get_full_name $start] [get_full_name $end] $launch \
+            [clock_arrival $end max] [join $entries ,] [join $exits ,] $feedthrough] \t]
+    }
+    close $table
+}
 puts "hold_trace: $trace_report"
 exit 0
