@@ -97,6 +97,8 @@ export PORT_CLOCK_LEAD = fabric_clk 40
 export RESET_STAGE_AIM = 25
 # other registers that sign-off counts among the port registers, within this many ps after the repair
 export PORT_REGISTER_AIM = 10
+# a register further than this many ps ahead of its clock's first percentile gets delay cells (cts_finish.tcl)
+export EARLY_REGISTER_GAP = 15
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route.tcl

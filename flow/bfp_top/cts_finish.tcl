@@ -325,6 +325,7 @@ foreach name [lsort -unique [concat $placed_early [output_registers]]] {
     puts [format "cts_finish: %s at %.1f ps, then %.1f ps, port registers of %s at %.1f ps on average" \
         $name $before [lindex [arrival $pin slow] 1] $clock [dict get $port_means $clock]]
 }
+
 detailed_placement
 
 # area and power recovery
@@ -334,4 +335,38 @@ if {$::env(POWER_RECOVERY) > 0} {
     repair_timing -recover_power $::env(POWER_RECOVERY)
     detailed_placement
 }
+
+# registers far ahead of the rest of their clock
+# The skew limit holds through both levels, and with the aging factor on the clock cells flat timing put
+# release 2.0's core_clk at 100.3 ps: u_output.status_done stood 23.6 ps ahead of the next register at the
+# tree step and 26.6 ps at sign-off. A register more than EARLY_REGISTER_GAP ps ahead of its clock's first
+# percentile of register arrivals gets delay cells up to that percentile, after the recovery, which resizes cells
+# on the clock's last stage too.
+foreach clock [dict keys $port_means] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $cell is_macro]} continue
+        set gate 0
+        foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+            if {[sta::is_clock $output]} { set gate 1 }
+        }
+        if {$gate} continue
+        lappend arrivals [list [lindex [arrival $pin slow] 1] [get_full_name $pin]]
+    }
+    set arrivals [lsort -real -index 0 $arrivals]
+    if {[llength $arrivals] < 100} continue
+    set floor [lindex $arrivals [expr {[llength $arrivals] / 100}] 0]
+    foreach entry $arrivals {
+        lassign $entry before label
+        if {$before >= $floor - $::env(EARLY_REGISTER_GAP)} break
+        set pin [sta::find_pin $label]
+        set name [[sta::sta_to_db_inst [$pin instance]] getName]
+        delay_before [list $name [get_name [$pin port]]] [expr {max(1, int(round(($floor - $before) / $delay_step)))}]
+        estimate_parasitics -placement
+        puts [format "cts_finish: %s at %.1f ps, then %.1f ps, first percentile of %s at %.1f ps" \
+            $name $before [lindex [arrival $pin slow] 1] $clock $floor]
+    }
+}
+detailed_placement
 check_placement -verbose
