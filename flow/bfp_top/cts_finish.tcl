@@ -368,5 +368,48 @@ foreach clock [dict keys $port_means] {
             $name $before [lindex [arrival $pin slow] 1] $clock $floor]
     }
 }
+
+# cells of the tree out of reach of the spare islands
+# Every cell has to lie within 40 um of an island, and the islands stand where placement put cells. The tree
+# builder can put a buffer where none stood: in release 2.0's top, clkbuf_6_1_0_core_clk_registers3_out stood in the
+# south margin, 48.6 um from island 066. A cell farther than SPARE_REACH from every island slides toward the
+# nearest one until it is within that reach, and legalization follows.
+set island_boxes {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> number]} continue
+    set box [$inst getBBox]
+    if {[dict exists $island_boxes $number]} {
+        lassign [dict get $island_boxes $number] x0 y0 x1 y1
+        dict set island_boxes $number [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+            [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    } else {
+        dict set island_boxes $number [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set reach_dbu [expr {round($::env(SPARE_REACH) * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE" || [string match spare_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    dict for {number island} $island_boxes {
+        lassign $island x0 y0 x1 y1
+        set gap_x [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+        set gap_y [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+        if {$best eq "" || $gap_x + $gap_y < [lindex $best 0]} {
+            set best [list [expr {$gap_x + $gap_y}] $number $gap_x $gap_y [expr {$x < $x0 ? 1 : -1}] [expr {$y < $y0 ? 1 : -1}]]
+        }
+    }
+    if {$best eq "" || [lindex $best 0] <= $reach_dbu} continue
+    lassign $best gap number gap_x gap_y sign_x sign_y
+    set excess [expr {$gap - $reach_dbu}]
+    set step_x [expr {min($gap_x, $excess)}]
+    set step_y [expr {min($gap_y, $excess - $step_x)}]
+    lassign [$inst getLocation] left bottom
+    $inst setLocation [expr {$left + $sign_x * $step_x}] [expr {$bottom + $sign_y * $step_y}]
+    puts [format "cts_finish: %s %.1f um from island %s, moved %.1f um" [$inst getName] [expr {double($gap) / $dbu}] \
+        $number [expr {double($step_x + $step_y) / $dbu}]]
+}
 detailed_placement
 check_placement -verbose
