@@ -26,19 +26,19 @@ bfp_tile-inverter_pair,synth_cells,16212
 bfp_tile-inverter_pair,timed_endpoints,21750
 bfp_tile-inverter_pair,wire_length_um,180280
 bfp_top,bench_block_tuples_per_cycle,8
-bfp_top,cell_area_um2,8445.28
+bfp_top,cell_area_um2,8323.02
 bfp_top,core_area_um2,246633
 bfp_top,die_area_um2,248989
 bfp_top,excepted_endpoints,8
 bfp_top,exceptions,5
-bfp_top,hold_slack_ns,0.003708
+bfp_top,hold_slack_ns,0.001572
 bfp_top,max_delays_ns,12.111
 bfp_top,period_ns,1
-bfp_top,power_mw,549.281
-bfp_top,setup_slack_ns,0.038558
-bfp_top,synth_cells,20644
-bfp_top,timed_endpoints,34742
-bfp_top,wire_length_um,1.12323e+06
+bfp_top,power_mw,549.202
+bfp_top,setup_slack_ns,0.048863
+bfp_top,synth_cells,20618
+bfp_top,timed_endpoints,34750
+bfp_top,wire_length_um,1.17292e+06
 bfp_top-revision_0103,bench_block_tuples_per_cycle,8
 bfp_top-revision_0103,cell_area_um2,8445.28
 bfp_top-revision_0103,core_area_um2,246633
