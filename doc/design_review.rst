@@ -245,7 +245,7 @@ review found R19 to R23, each fixed in the plan as the table gives it.
        takes.
      - top bench cases with a BUILD pair and with a PROBE pair on the beat right after a FLUSH pair, bit 2 checked
        against the bench's record of each batch on every status beat (``+test=status``). The fault patch
-       ``eco/start_phase/faults/start_from_phase_build.patch`` fails both (``start phase bit 1, expected 0`` and
+       ``tests/faults/start_from_phase_build.patch`` (``eco/start_phase/faults/`` in release 1.3) fails both (``start phase bit 1, expected 0`` and
        ``start phase bit 0, expected 1``)
    * - R20
      - At SS an x1 spare (``AOI22x1``, ``NAND2x1``, the ``QN`` of ``SDFHx1``) reaches the 80 ps slew limit near 4.5
@@ -303,3 +303,74 @@ buffers. The port's input delay counts from the register nearest the mean clock 
 mean over every ``core_clk`` register, most of them inside the tiles, and so counts from a tile register that the
 clock reaches at 325.5 ps, while the top's sign-off counts from a top register reached about 9 ps later, and reads
 +3.7 ps. The ECO puts the spare ``BUFx2`` of island 013, 11 um away, in front of the flip-flop's scan input.
+
+All-layer revision (release 2.0)
+--------------------------------
+
+Release 2.0 folds the start phase of release 1.3 into the sources, sets the revision to 0x0200 and lays the top out
+again with every spare island free. Its plan was reviewed against the requirements, with the ECO stage's design-file
+builder, the bench set-up, the own checks, the flat timing script's reference, the top's buffer and area records and
+the sign-off command's lock rule as the facts. The review found R24 to R28.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - A revision given to the bench as a plusarg, or read by a path from the project's root, gives the main tree's
+       value to every ECO variant: the top trial's copy carries package 0x0201, and its bench, gate-level runs and
+       mutants fail on every status beat against 0x0200. Put under ``tb/``, the value is locked with the bench in
+       the release after 2.0, which then cannot change the revision.
+     - high
+     - The revision stands once in ``release/revision.svh``, outside ``rtl/`` and ``tb/``. The top bench includes it,
+       the model, the four-state reset check and the revision-net check read it, and an ECO patches it in its copy
+       as it patches the RTL package, which keeps its own value.
+     - the top trial ``revision_0201``: its variant's ``lock,design,bench`` passes (16 of 16) and, with the
+       statement's patch left out, fails every run with ``status revision 0201, expected 0200``; the bench on a
+       package of 0x0201 against a statement of 0x0200 fails the same way; the trial's whole sign-off (run record
+       eco_06)
+   * - R25
+     - Repairing every ``core_clk`` input against flat timing's earlier reference would open about 1,190 input
+       endpoints by about 9 ps, some 70 um2 and 1,190 delay cells against the headroom under the top's goals. The
+       reference was a tile register, which is not in the top's netlist, so as a constraint it matches nothing.
+     - high
+     - Flat timing counts port budgets from the register nearest the mean clock arrival over the top's own
+       registers, as the top's constraints do with the tiles as views. The repair margin stays as it was.
+     - run record flat_01: on the 1.3 top, flat hold at FF +4.84 ps before and +5.53 ps after, the chain-34 endpoint
+       16.88 ps before and 20.85 ps after against the top's sign-off at 18.77 ps; the corrected script stops with a
+       message on a netlist whose top registers all sit inside a tile; on the 2.0 top, hold buffers 2,097 and cell
+       area 8,323.0 um2 (run record top_16)
+   * - R26
+     - A flat hold target of +4.84 ps, release 1.3's figure after a spare buffer, is below what the recipe gives:
+       the repair keeps 8 ps at its stage, and sign-off has read up to 6.7 ps less.
+     - medium
+     - The target is hold at or above 0 in both modes, as required. The twenty worst flat endpoints are listed by
+       class with each class's drop from the repair stage to sign-off.
+     - flat timing on the 2.0 layouts at FF in ``func`` and ``shift`` (+0.75 ps), and the endpoint list by class
+       (run record flat_01)
+   * - R27
+     - Once the bench is locked for the release after 2.0, a build of release 1.2 or 1.3 at its commit beside that
+       lock fails ``lock``, since its bench differs from 2.0's.
+     - medium
+     - Earlier releases are built from a fresh clone at their commit and judged against the limits their trees
+       include.
+     - the README's recipe for each earlier release, with its DEF MD5 (1.2 top 1a3f2522, 1.3 top 7e243894), each
+       dry-run with ``make -n``
+   * - R28
+     - The analysis for the next revision quoted release 1.2's top figures (3,433 hold buffers, 13.6 repeaters a
+       bit), but the next revision starts from 2.0's top, laid out again.
+     - low
+     - Measured on the 2.0 layouts.
+     - run record analysis_2_0, each figure naming its layout
+
+The review also found sound: the fold touches only top files, so the tile's DEF stays cba94303 and the top's
+``levels`` check holds; the top trial from 0x0200 to 0x0201 moves only bit 0, as the 1.3 trial did; the two new
+registers have a synchronous reset, sit on the ungated clock and are stitched like any other top flip-flop; the die
+goals and the spare share are unchanged by the fold. Equivalence checking proves the folded top RTL equal to release
+1.3's patched RTL with its revision at 0x0200, and finds a fold with the ``phase_build`` fault (*Tools*, section
+Release 2.0 fold).

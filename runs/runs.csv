@@ -105,3 +105,13 @@ signoff_top_10,bfp_top,sign-off,38.6,0.0,5.5,0,0,8445.3,7c451e0,bfp_top-start_ph
 signoff_tile_12,bfp_tile,sign-off,31.1,0.0,5.6,0,0,3967.0,908a7c1,make release from a fresh clone (release 1.3): SIGNOFF PASS (30 checks); DEF identical (cba94303)
 signoff_top_11,bfp_top,sign-off,38.6,0.0,5.5,0,0,8445.3,908a7c1,make release from a fresh clone (release 1.3): bfp_top-start_phase SIGNOFF PASS (31 checks); ECO DEF identical to the main build (7e243894); base DEF 1a3f2522
 release_05,both,release,,,,,,,908a7c1,make release from a fresh clone in 138 min: own checks pass on the tile and the 1.3 top; views from the ECO written and tried; release_tile_04 SIGNOFF PASS (30 checks) and release_top_04 SIGNOFF PASS (31 checks) with the release bars
+top_16a,bfp_top,final,13.4,0.0,-0.2,0,,,14d4ff1,2.0 top on the 1.2 recipe: islands 051 and 057 split across a tile; 20 slew misses to -248.8 ps on island 051's tie-low net
+top_16b,bfp_top,global route,,,,1,,,14d4ff1,later runs of an island next to its first: the tree's setup repair kept a buffering row (11,973 buffers); one M6 edge over
+top_16c,bfp_top,final,51.8,0.0,3.1,0,,,a0e6ea1,split islands joined at the second pass; repair after the tree by sizing alone (+30.5 ps); sign-off port skew over on fabric_logic_rst_n and m_line_tvalid
+top_16d,bfp_top,global route,,,,2,,,a0e6ea1,delay cells ahead of output and reset registers before the repair: buffering row kept again (8,850 buffers); two edges over
+top_16e,bfp_top,final,72.6,0.0,4.0,0,,,a0e6ea1,delay cells after the repair; M2 reserve 0.16; flat aged skew 100.3 ps over 100 (status_done 26.6 ps ahead)
+top_16f,bfp_top,final,51.0,0.0,2.0,0,,,34e36fe,registers 15 ps ahead of their clock's first percentile delayed; core_clk top registers within 56.6 ps; DEF 26bb8044
+signoff_top_12,bfp_top,sign-off,48.9,0.0,1.6,0,0,8323.0,34e36fe,main build with --record (layout top_16f): SIGNOFF PASS (30 checks); 50,356 cells; 549.20 mW; port skew 40.0 ps; island check over (48.55 um)
+top_16g,bfp_top,final,51.0,0.0,2.0,0,,,f1bdca7,tree buffer out of the islands' reach slid 13.5 um; worst cell 34.99 um from an island; DEF c1f27a5b; the release layout
+flat_01,both,flat timing,,,0.75,,,,b112505,reference over the top's own registers: 1.3 top FF hold +4.84 -> +5.53 ps; 2.0 top FF hold +0.75 ps in func and shift; fails on a netlist with no top register
+analysis_2_0,both,analysis,,,,,,,c0226f7,tile setup repair 1.1 to 1.2; top hold buffers by class; feedthrough repeaters; masks of a metal-only change

@@ -71,7 +71,42 @@ Each run is a whole top layout at 8 threads on the main build, from the folded n
    spine (140 um, 236 um), where a reserve of 0.20 leaves 20 tracks.
 8. **M2's reserve in global routing 0.16** (``flow/bfp_top/global_route.tcl``; the placement and tree are run 7's):
    no overflow. Final: setup +72.6 ps, hold +4.0 ps at FF, no slew or capacitance miss, 68,282 cells, 8,830.7 um2
-   in the flow's count; ``fabric_clk``'s top registers within 46.0 ps at SS. This is the layout of release 2.0.
+   in the flow's count; ``fabric_clk``'s top registers within 46.0 ps at SS. Sign-off's timing, clocks and goals
+   (``--only clocks,slack,electrical,placement,goals``) passed their timing groups: setup +69.0 ps, hold +3.8 ps.
+   Flat timing then read ``core_clk``'s skew through both levels at 100.3 ps with the aging factor on the clock
+   cells, over the requirement's 100 ps (97.2 ps without it): ``u_output.status_done`` stood 26.6 ps ahead of every
+   other top register at SS.
+9. **Registers far ahead of their clock** (``EARLY_REGISTER_GAP``, 15 ps ahead of the clock's first percentile
+   after the repair and the recovery): ``status_done`` and five row and dispatch registers get one delay cell
+   each. The flow's ``core_clk`` top registers are within 56.6 ps at SS (86.5 ps in run 8); setup +51.0 ps, hold
+   +2.0 ps at FF; no overflow. The whole sign-off of this layout with ``--record`` (run signoff_top_12, DEF MD5
+   26bb8044) gave SIGNOFF PASS, 30 checks: setup +48.9 ps, hold +1.6 ps, cell area 8,323.0 um2, 549.20 mW. Its
+   own checks passed but for the islands: the tree builder had put ``clkbuf_6_1_0_core_clk_registers3_out`` in the
+   south margin, 48.55 um from island 066, over the limit of 40 um.
+10. **A cell of the tree out of reach slides toward its nearest island** (to within ``SPARE_REACH``, 35 um, after
+    the repair; legalization follows): that buffer moved 13.5 um, the worst cell is 34.99 um from an island, and
+    the flow's final figures are those of run 9. This is the layout of release 2.0 (DEF MD5 c1f27a5b), signed off
+    in the release run (run record release_06), whose record check compared it with run signoff_top_12.
+
+Against the expectation
+-----------------------
+
+=============================== ============================ ============================
+Figure                          Expected before the runs     Release 2.0 (run signoff_top_12)
+=============================== ============================ ============================
+Cell area (``cell_area_um2``)   8,446 to 8,470 um2           8,323.0 um2
+Hold buffers                    3,400 to 3,500               2,097
+Placed cells                    1.2's plus about 6           see the release record
+Spare cells                     1,275 in 75 islands          1,360 in 80 islands
+Registers, chains               7,708, 38                    7,708, 38
+=============================== ============================ ============================
+
+Both the cell area and the hold buffers came in well under the expectation. The fresh placement keeps 51 lattice
+islands where 1.2 kept 48, so 80 islands and 85 more spare cells (10.4 um2), but its repair after the tree needed
+1,990 hold buffers against 3,377 in release 1.2, and the tree and the repairs that follow differ with it (the
+hold buffers by class are in run record analysis_2_0). Why this placement needs so many fewer was not traced. The
+1.2 recipe's spread of 8,445 to 8,468 um2 was measured over placements of the 1.2 netlist, and the expectation
+assumed the same repair behaviour.
 
 The own island check now also bounds the width plus height of each island's box (15 um): on run 1's layout it
 fails with ``island 051 is 134.35 um across, over 15 um`` and ``island 057 is 37.85 um across``, and it passes on
