@@ -19,8 +19,8 @@ Pins
 
 Every signal pin stands on the die's edge. The table gives each port family, its edge, its layer, the number of pins
 on each layer and where along the edge they lie (y from the south edge for the east and west edges, x from the west
-edge for the north and south edges), as the abstract has them; the routed DEF agrees pin for pin (run record
-views_02).
+edge for the north and south edges), as the abstract has them; the routed DEF agrees pin for pin (section
+Timing views).
 
 .. list-table::
    :header-rows: 1
@@ -84,8 +84,10 @@ Clocks
 
 ``core_clk`` (1.0 GHz) and ``fabric_clk`` (0.9 GHz) are asynchronous to each other and share no logic: no data crosses
 between them. Each enters on M7 at the north edge, in the middle channel; the top's clock trunks run on M6 and M7 and
-the tiles' on M5 and M6. The insertion delay from each clock pin to the block's registers, as the top's timing
-views give it (the least and the most clock tree path at the pin, at the smallest input slew of the tables):
+the tiles' on M5 and M6. The table gives the insertion delay from each clock pin to the block's registers, from
+the routed top's final report at the slow and the fast corner and from the same report script run at the typical
+corner. Each register counts at the midpoint of its early and late arrival, with the constraints' driver on the clock
+pin, and a tile's registers count through the tile's own timing view at the slew of its clock pin.
 
 .. list-table::
    :header-rows: 1
@@ -95,22 +97,22 @@ views give it (the least and the most clock tree path at the pin, at the smalles
      - Typical
      - Fast
    * - ``core_clk``, top registers
-     - 557 to 651 ps
-     - 400 to 482 ps
-     - 311 to 385 ps
+     - 637 to 693 ps
+     - 459 to 499 ps
+     - 355 to 390 ps
    * - ``fabric_clk``
-     - 375 to 455 ps
-     - 268 to 340 ps
-     - 207 to 274 ps
+     - 390 to 437 ps
+     - 278 to 325 ps
+     - 215 to 262 ps
    * - ``core_clk`` at a tile's pin to the tile's registers
-     - 272 to 319 ps
-     - 191 to 236 ps
-     - 145 to 188 ps
+     - 279 to 331 ps
+     - 198 to 239 ps
+     - 151 to 187 ps
 
 The port budgets count from the mean arrival at the block's registers, so a chip clock that reaches the block's clock
-pin at time 0 has the budgets' reference about 604 ps (``core_clk``) and 415 ps (``fabric_clk``) later at SS. The
+pin at time 0 has the budgets' reference about 670 ps (``core_clk``) and 425 ps (``fabric_clk``) later at SS. The
 feedthrough's first stage is clocked ahead of its second on purpose, so that the ``ft_in_data`` paths keep their hold
-time with few delay cells; every port register stays within 50 ps of the mean. The skew
+time with few delay cells; every port register stays within 40 ps of the mean. The skew
 through both levels is at most 100 ps for each clock; the README gives the figures.
 
 Resets
@@ -154,12 +156,12 @@ chains, each from ``scan_in[n]`` to ``scan_out[n]``:
      - 1,210 or 1,211 each
    * - 32 to 35: the top's
      - ``core_clk``
-     - 1,665, 1,666, 1,666 and 1,668
+     - 1,666, 1,666, 1,666 and 1,667
    * - 36 and 37: the top's
      - ``fabric_clk``
      - 521 or 522 each
 
-Shift protocol: hold ``scan_en`` at 1 and both resets high, run both clocks at 10 ns, and shift 1,668 cycles to load or
+Shift protocol: hold ``scan_en`` at 1 and both resets high, run both clocks at 10 ns, and shift 1,667 cycles to load or
 unload every chain. ASAP7's scan flip-flop has only an inverted output, so each bit is inverted at every flip-flop; a
 chain with an odd number of flip-flops returns the pattern inverted. The tile chains' scan inputs and outputs pass
 through an AND with ``scan_en``, so they read 0 in the functional mode. ``make check-scan-top`` shifts a random pattern
@@ -175,8 +177,10 @@ is at SS with the long-life set-up in force (late cell derate 1.092 on data cell
 Every path that passes through an SRAM (``fakeram_256x64``, ``fakeregfile_64x64``) rests on the macros' typical-only
 Liberty with a derate of 0.90 and 1.10 (1.144 aged), so those figures, and power and IR drop, are estimates. The views'
 arcs count from the block's clock pins with the block's tree inside them: read them with a propagated clock at the pin;
-with an ideal clock the reader takes the tree's delay off once more. Run record views_02 gives a trial of the top's
-views in an empty design: every pin matched, and the functional ports met their budgets at all three corners.
+with an ideal clock the reader takes the tree's delay off once more. ``make views`` tries the top's views in an empty
+design (``build/handoff/try_views_*.rpt``). All 2,865 ports of release 2.0 match the routed DEF by name, edge and
+layer, and the functional ports meet their budgets at all three corners, with at least 115.6 ps of setup slack and
+20.0 ps of hold slack.
 
 Constraints of each mode (``func``, ``shift``) are written out whole for the slow and the fast corner
 (``bfp_top.func.slow.sdc`` and so on); the source constraints (``constraints/``) take the mode from ``SIGNOFF_MODE``
