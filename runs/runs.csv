@@ -115,3 +115,6 @@ signoff_top_12,bfp_top,sign-off,48.9,0.0,1.6,0,0,8323.0,34e36fe,main build with 
 top_16g,bfp_top,final,51.0,0.0,2.0,0,,,f1bdca7,tree buffer out of the islands' reach slid 13.5 um; worst cell 34.99 um from an island; DEF c1f27a5b; the release layout
 flat_01,both,flat timing,,,0.75,,,,b112505,reference over the top's own registers: 1.3 top FF hold +4.84 -> +5.53 ps; 2.0 top FF hold +0.75 ps in func and shift; fails on a netlist with no top register
 analysis_2_0,both,analysis,,,,,,,c0226f7,tile setup repair 1.1 to 1.2; top hold buffers by class; feedthrough repeaters; masks of a metal-only change
+signoff_tile_13,bfp_tile,sign-off,31.1,0.0,5.6,0,0,3967.0,c969d69,make release from a fresh clone (release 2.0): SIGNOFF PASS (30 checks); DEF identical (cba94303)
+signoff_top_13,bfp_top,sign-off,48.9,0.0,2.2,0,0,8323.0,c969d69,make release from a fresh clone (release 2.0): SIGNOFF PASS (31 checks); record 16 of 16 against signoff_top_12; DEF c1f27a5b as the main build
+release_06,both,release,,,,,,,c969d69,make release from a fresh clone in 133 min: own checks pass; fold proved and its fault found; views written and tried; release_tile_05 SIGNOFF PASS (30 checks) and release_top_05 SIGNOFF PASS (31 checks)

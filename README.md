@@ -9,11 +9,146 @@ tiles (`bfp_tile`, instances `u_tile0` to `u_tile7`) under one top (`bfp_top`).
 
 ![Routed top](runs/pictures/bfp_top.png)
 
-The routed top of release 1.3 (run release_05, commit 908a7c1, DEF MD5 7e243894): eight tiles of 124.09 x 167.40 um
+The routed top of release 2.0 (run release_06, commit c969d69, DEF MD5 c1f27a5b): eight tiles of 124.09 x 167.40 um
 in two rows of four around the central spine on a die of 552.20 x 450.90 um, the row streams entering on the west
-edge, the line output leaving on the east, the clocks entering at the north edge and the scan ports on the south. It
-differs from release 1.2's only in the metal of a few nets. The routed tile (release 1.2's, unchanged) is in
-`runs/pictures/bfp_tile.png`.
+edge, the line output leaving on the east, the clocks entering at the north edge and the scan ports on the south.
+The routed tile (release 1.2's, unchanged) is in `runs/pictures/bfp_tile.png`.
+
+## Release 2.0
+
+Release 2.0 is commit c969d69. It is the next full mask set after release 1.3, and changes no function against it:
+release 1.3's start phase (status word 5 bit 2, `m_line_tdata[322]`), which 1.3 carried as a metal-only change on
+the 1.2 top, is now part of the RTL, the model, the top bench and the own checks, and the revision reads 0x0200
+(major 2 for a new set of base layers, minor 0; *Novelda-BFP interface*, section Line output). The tile is release
+1.2's routed tile, byte for byte (DEF MD5 cba94303). The top is laid out again from synthesis on the 1.2 floorplan
+and recipe, with every spare island free.
+
+`make release` from a fresh clone, with an empty build folder and an empty home folder, rebuilt both levels from
+the RTL to GDS in 133 minutes, gave both levels SIGNOFF PASS (runs signoff_tile_13 and signoff_top_13,
+30 and 31 checks), passed every own check, proved the fold, wrote the hand-off views of both levels and tried them,
+and gave both SIGNOFF PASS again with the release bars (runs release_tile_05 and release_top_05). The record is
+`runs/release_06.rst`; the verdict lines and the top's clock wire are in `runs/excerpts/`. The clone was made at
+f1bdca7 and brought forward to c969d69 during its tile sign-off; the commits between add only the main build's
+record row of the top (`runs/signoff.csv`), a run record and analysis scripts, none of them an input of a layout.
+The commits after c969d69 add records, this README, excerpts and the picture. `signoff/pending` holds no item.
+
+What changed against release 1.3:
+
+- Sources: two registers in the status logic on the ungated `core_clk`, each with a synchronous reset and loaded on
+  the flush event, hold the phase in which the open batch began and the ended batch's start phase, selected into
+  bit 322 (*Novelda-BFP specification*, section Start phase). The top bench checks bit 2 with the other status
+  flags against its record of each batch; the model gives bit 2. Equivalence checking proves the folded top RTL
+  equal to release 1.3's patched RTL with its revision at 0x0200 (`make prove-fold`) and finds a fold with the
+  `phase_build` fault (`make prove-fold-fault`); the verdicts are in `tools/excerpts/prove_fold.txt`. The committed
+  case `tests/cases/build64_probe256/status.hex` is written again by `model/make_cases.py` with 0x0200.
+- The revision is stated once, in `release/revision.svh`: the top bench includes it, and the model, the four-state
+  reset check and the revision-net check read it. The RTL package keeps its own value, so a package that disagrees
+  with the statement fails the bench (`status revision 0201, expected 0200`). No file under `tb/` names a revision
+  value. An ECO patches the statement in its copy.
+- The top, laid out again (run record top_16): the first layout split two spare islands across a tile (one tie-low
+  net 130 um long, 20 slew misses of up to 248.8 ps); they are now joined at the second pass. Six registers that
+  stood far ahead of their clock and five that sign-off counts among the port registers get delay cells after the
+  tree's repair, M2's global-route reserve is 0.16, and a tree buffer left out of the islands' reach slides toward
+  the nearest island. The island check now also bounds each island's extent.
+- Flat timing counts the port budgets from the register nearest the mean clock arrival over the top's own registers,
+  as the specification and the top's constraints do (run record flat_01). On the 1.3 top its worst hold at FF reads
+  +5.53 ps with the correction against +4.84 ps before it, and chain 34's first flip-flop +20.85 ps against the top's
+  sign-off at +18.77 ps (16.88 ps before).
+- The 1.3 ECO `start_phase` lives at 908a7c1 and has left this tree with its targets; CI runs the bench fault
+  patches in place of its bench run. The ECO stage stays, with two trials on the 2.0 base (section ECO trials).
+
+| Figure (sign-off unless named) | Goal | Top 1.3 | Top 2.0 |
+|---|---|---|---|
+| Final cells (`placed_cells`), the top's own | <= 55,000 | 50,771 | 50,356 |
+| Registers, hold buffers (`make cell-counts`) | hold buffers <= 4,000 | 7,708, 3,433 | 7,708, 2,097 |
+| Buffers and inverters by class (`make buffer-classes`) | | 32,349 (run record buffers_03, 1.2) | not counted: the script stops on its own cross-check |
+| Spare cells, free and used (islands) | 1% to 2.5% of cell area | 1,263 free, 12 used (75) | 1,360 free (80), 2.00% |
+| Worst distance of a cell to an island (`make check-spares`) | <= 40 um | 33.3 um | 34.99 um |
+| Cell area (`cell_area_um2`) | <= 8,500 um2 | 8,445.3 um2 | 8,323.0 um2 |
+| Synthesized cells of the top's RTL | | 20,572 (patched copy) | 20,618 |
+| Power at the workload (`power_mw`, with the tiles) | | 549.28 mW | 549.20 mW |
+| Worst setup at SS, aged | slack >= 0 | +38.6 ps | +48.9 ps |
+| Worst hold at FF | slack >= 0 | +5.5 ps | +2.2 ps |
+| Clock skew, port skew | port skew <= 50 ps | 61.2 ps, 45.3 ps | 60.0 ps, 40.0 ps |
+| Static IR drop at SS, worse rail | 1.4% | 0.618% | 0.560% |
+| Flat timing, func SS setup and hold | slack >= 0 | +22.67 ps, +20.64 ps | +22.67 ps, +6.92 ps |
+| Flat timing, func and shift FF hold | slack >= 0 | +4.84 ps, +5.53 ps (+5.53 ps, +5.53 ps corrected) | +0.75 ps, +0.75 ps |
+| Flat timing, aged setup (tile, top, flat) | slack >= 0 | +13.81, +23.60, +13.81 ps | +13.81, +29.83, +13.81 ps |
+| Skew through both levels at SS, core and fabric (flat) | 100 ps | 74.1 ps, 51.6 ps | 59.9 ps, 54.6 ps |
+| Tile utilization (`scripts/utilization.tcl`) | 51% to 53% | 52.62% | 52.62% (tile unchanged; run release_06) |
+| Status word 5 bit 2, revision | | start phase, 0x0103 | start phase, 0x0200 |
+
+The 1.3 column is release 1.3's run release_05; the tile's figures are unchanged (release 1.2's). The cell area and
+hold buffers came in well under what was stated before the first 2.0 run (8,446 to 8,470 um2, 3,400 to 3,500): this
+placement's repair after the tree needed 1,990 hold buffers against 3,377 in release 1.2, which was not traced
+further (run record top_16).
+
+The own checks on the 2.0 layouts all pass: scan shift through every chain (4 of 4 in the tile, 38 of 38 at the top
+with 7,708 flip-flops, the 160 spare flip-flops on none), the four-state reset check with revision 0x0200, the
+revision nets (0x0200, 16 bits), the bench fault patches (both caught by the `status` run), flat timing (figures
+above), the IR sum (3.286 + 3.525 = 6.811 mV against 12.6 mV), clock trunks (13,911.37 um on M6 and M7, none below), channels, SLVT share 0%, cell counts and the islands. The hand-off
+views of both levels were written from the 2.0 layouts and tried in an empty design at the three corners: 2,865 of 2,865 pins match by name, edge and layer, port setup at least +115.6 ps (slow) and port hold at least +20.0 ps (fast).
+
+Analysis for the next revision (run record analysis_2_0, measured without changing the layouts): the tile's setup
+repair grew from 1,029 to 3,165 cells between releases 1.1 and 1.2 because one buffering round of the repair after
+the tree was kept in 1.2 and taken back in 1.1, a draw of the placement (both flows keep it at other seeds); taking
+back the buffers whose paths keep 100 ps is expected to save about 1,000 cells and 30 um2. The top's 2,097 hold
+buffers sit on the row inputs (791, the clock paths of the input reference and the entry registers share no
+reconvergence credit), the feedthrough (576), row entry to hold registers under different clock gates (613) and scan
+(117); a row's hold gate on its entry gate's tap is expected to save about 590 buffers. The feedthrough carries
+13.62 repeaters a bit where 3 (M6) to 5 (M4) would do, because the repair spaces buffers by wire delay and global
+routing puts a third of the segment on M2; held to M4-M7 and planned once after placement, it is expected to take
+3,964 fewer buffers and 373 um2 less. Release 1.3's ECO rewrote twelve masks (V1 to M7) because every touched net is
+rerouted whole; leaving the removed wiring as fill and routing patches on M2 and M3 gives 4 masks in a trial of the
+stage.
+
+Open, none of them a sign-off item:
+
+- Flat timing at FF leaves 0.75 ps of hold in `func` and `shift` (a row input), the least in hand of any figure; the
+  top's sign-off reads +2.2 ps on its own parasitics. Flat timing takes the flow's parasitics, which put the clocks
+  4 to 6 ps earlier than sign-off's; no check bounds that difference.
+- `scripts/buffer_classes.py` fails its own cross-check on the 2.0 top (`5_1_grt: 1 repeaters above the counter gap,
+  the log reports 55 setup buffers`), so the 2.0 top's buffers and inverters by class are not counted; the hold
+  buffers by class come from the analysis record.
+- The router's setup repair after the tree can keep a buffering row despite the option that bars it (*Tools*,
+  section Place and route). The released layout is one where it did not; a placement that changes may bring it back
+  (runs 2, 3 and 6 of run record top_16 took 6,590 to 11,990 buffers and overflowed).
+- The release layout is run 10 of run record top_16, which differs from the layout of the main build's `--record`
+  run (signoff_top_12, run 9) by one tree buffer moved 13.5 um; the release run's record check compared the two.
+- The bench fault patches both fail on the same batches of the `status` run; the phase-copy fault no longer fails
+  different cases than the R19 fault.
+- The top bench checks bit 2 against its own record of each batch, as it checks every status flag; neither calls
+  the Python model, which is tested on its own (`model/test_model.py`).
+- Mutant survivors, SRAM estimates, DRC sampling and the other items listed for earlier releases below stand.
+
+### ECO trials
+
+The ECO stage runs on the 2.0 layouts as on 1.2: `make eco-tile ECO=inverter_pair` and `make eco-top
+ECO=revision_0201` build the trials under `build/eco/NAME/`, and `make eco-signoff ECO=NAME` signs off each as a
+variant with a `[frozen]` table on the base's routed layout (run record eco_06).
+
+| Trial | Change | Nets rerouted | Masks | Sign-off |
+|---|---|---|---|---|
+| `inverter_pair` (tile) | two spare inverters in series into one register's data input, RTL unchanged | 4 (of at most 6) | V1 to M4 | SIGNOFF PASS, 30 checks, frozen 5 of 5 |
+| `revision_0201` (top) | revision 0x0200 to 0x0201: bit 0's readers moved from its tie-low to its tie-high, the RTL package and the statement patched | REVNETS | V1, M2 | REVSO |
+
+## Earlier releases
+
+Each release is built from a fresh clone at its commit, with the make targets of that tree, and judged against the
+limits that tree includes, since a later release's lock (its bench among them) does not match an earlier tree:
+
+    git clone REPOSITORY bfp-1.2 && cd bfp-1.2 && git checkout d4a81d5 && make release    # release 1.2
+    git clone REPOSITORY bfp-1.3 && cd bfp-1.3 && git checkout 908a7c1 && make release    # release 1.3
+
+The shared limits must stand beside the clone as for this tree. Release 1.2 gives the tile DEF MD5 cba94303 and the
+top 1a3f2522, release 1.3 the same tile and base top and the ECO's top 7e243894. Both recipes were dry-run here with
+`make -n release` in fresh clones: 1.2's lists the layouts of both levels, the sign-off of each, the own checks, the
+views and both runs with the release bars (exit 0); 1.3's lists the same up to the ECO `start_phase` and its
+sign-off, and then stops (exit 2) where the hand-off's own make looks for the ECO's database, which a dry run does
+not write; its real run is release_05. Neither was run for real in this release.
+
+The sections below describe each earlier release as it stood at its commit; the targets and folders they name are
+those of that commit's tree.
 
 ## Release 1.3
 
@@ -378,19 +513,17 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the lock, design and
-bench checks of the release top `bfp_top-start_phase` on the patched copy of the sources, the tile's flow through
-placement, the placed-tile check, equivalence of the placed netlist with the RTL, and the early sign-off runs of both
-levels (11 minutes on this machine, beside a sign-off run).
-`make signoff` rebuilds every level from the RTL to GDS, builds the ECO `start_phase` on the routed top, and runs the
-whole sign-off of the tile and of `bfp_top-start_phase` and the own checks, and `make release` then writes the
-hand-off views and runs both again with the release bars (87 minutes in all for release 1.1, 108 for release 1.2
-beside another sign-off run). `make signoff-1.2` and `make release-1.2` do the same for release 1.2's routed top, and
-`make eco-top ECO=NAME` or `make eco-tile ECO=NAME` builds a metal-only ECO (section Release 1.3). Other targets: `synth`, `tile-place`, `tile`, `tile-views`, `tile-reports`, `top-synth`,
-`top-place`, `top`, `top-views`, `top-reports`, `tile-size` (placed cells for the size choice), `cell-counts`,
-`buffer-classes` (buffers and inverters of both final layouts by class, hold buffers by path, the top's buses),
-`own-checks` (the project's own checks of what the sign-off command does not measure) and `views` (the hand-off
-views).
+It runs the sign-off command's lock, design, bench, coverage and mutant checks on both levels, the bench fault
+patches through the top bench's `status` run, the tile's flow through placement, the placed-tile check,
+equivalence of the placed netlist with the RTL, and the early sign-off runs of both levels (about 11 minutes on
+this machine). `make signoff` rebuilds every level from the RTL to GDS, runs the whole sign-off of the tile and the
+top, the own checks and the fold proof, and `make release` then writes the hand-off views and runs both sign-offs
+again with the release bars (133 minutes for release 2.0). `make eco-top ECO=NAME` or `make eco-tile
+ECO=NAME` builds a metal-only ECO and `make eco-signoff ECO=NAME` signs it off (section ECO trials). Other targets:
+`synth`, `tile-place`, `tile`, `tile-views`, `tile-reports`, `top-synth`, `top-place`, `top`, `top-views`,
+`top-reports`, `tile-size` (placed cells for the size choice), `cell-counts`, `buffer-classes` (buffers and inverters
+of both final layouts by class), `own-checks` (the project's own checks of what the sign-off command does not
+measure), `prove-fold` and `prove-fold-fault`, and `views` (the hand-off views).
 
 Needed on the machine: the sign-off command `signoff` (the project's sign-off: only SIGNOFF PASS signs a level
 off), OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform, OpenROAD, Verilator, Yosys, KLayout, Tcl and
