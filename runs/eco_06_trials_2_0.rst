@@ -1,0 +1,36 @@
+Run record eco_06: the ECO trials on the 2.0 base
+=================================================
+
+The metal-only ECO stage ran on the layouts of release 2.0 as it ran on those of release 1.2: the tile trial
+``inverter_pair`` on the tile (release 1.2's, DEF MD5 cba94303) and the top trial ``revision_0201`` on the 2.0 top
+(DEF MD5 c1f27a5b, the release layout of run record top_16). Each was built with ``make eco-tile`` or ``make
+eco-top`` on the main build and signed off as a variant of its level with ``make eco-signoff``, whose ``[frozen]``
+table starts from the base's routed DEF.
+
+``revision_0201`` steps the revision from 0x0200 to 0x0201 in metal. Its patches change the RTL package
+(``rtl.patch``) and the revision statement (``release.patch``) in the copy of the sources; the bench, which reads the
+statement, needs no patch. The edit moves the two readers of revision bit 0 from the tie-low net of its pair to the
+tie-high net beside it. The variant's ``lock,design,bench`` passes on the patched copy (16 of 16), and fails every
+bench run (``status revision 0201, expected 0200``) with the statement's patch left out, since the copy's package
+then disagrees with the statement it reads.
+
+================== ==================== ========== ========== ==================== ==========================
+Trial              Nets rerouted (goal) Masks      Proof      Slack before/after   Sign-off
+================== ==================== ========== ========== ==================== ==========================
+``inverter_pair``  4 (at most 6)        V1 to M4   proved     +21.7 / +21.7 ps,    SIGNOFF PASS, 30 checks,
+                                                              +5.9 / +5.9 ps       frozen 5 of 5, goals 5 of 5
+``revision_0201``  2 (at most 2): 1     V1, M2     proved     +51.0 / +51.0 ps,    not signed off (below)
+                   routed, 1 left with                        +2.0 / +2.0 ps
+                   one pin
+================== ==================== ========== ========== ==================== ==========================
+
+The slacks are the stage's own (setup at SS, hold at FF, each on its own extracted parasitics). The tile trial's
+sign-off figures equal those of the tile (setup +31.1 ps, hold +5.6 ps, 3,967.0 um2, 64.32 mW).
+
+The top trial's whole sign-off did not complete. Its first run, beside the release run's top sign-off, was ended by
+the out-of-memory killer after its ``grid`` group. The second, at four cores and with its own processes first in line
+for that killer, was stopped at the six-hour mark of the release: 27 groups had passed (lock, size, structure, design,
+crossings, frozen 4 of 4, placement, lvs, grid, equiv, parasitics, electrical, slack, corners, rtl, bench, macros,
+power, coverage, exceptions, clocks, constrained, sdc, routing, ir, gatesim, mutants), and DRC had judged 277 of its
+516 windows with no finding; ``drc``, ``goals``, ``faults``, ``levels`` and ``record`` had not reported. The trial is
+therefore not signed off on the 2.0 base.
