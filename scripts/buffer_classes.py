@@ -303,17 +303,26 @@ def classify(netlist, first, logs):
     logged = logs[("5_1_grt", "setup repair")]
     designed = logs[("5_1_grt", "slew/capacitance repair")]
     cut = len(numbered)
+    rule = "gap"
     if not designed:
         # repair_design inserted nothing here, so every repeater of the stage is the setup repair's
         cut = 0
     elif logged and len(numbered) > 1:
-        cut = max((numbered[i + 1][0] - numbered[i][0], i + 1) for i in range(len(numbered) - 1))[1]
+        widest, cut = max((numbered[i + 1][0] - numbered[i][0], i + 1) for i in range(len(numbered) - 1))
+        if widest <= 1:
+            # A setup repair that takes back no trial move leaves no gap: its buffers follow the first
+            # repair_design's in the counter, and that repair_design's logged count is where they start.
+            cut = designed - len(late)
+            rule = "count"
+            if not 0 <= cut <= len(numbered):
+                fail(f"5_1_grt: counter has no gap and repair_design logs {cut} buffers before the setup "
+                     f"repair, against {len(numbered)} numbered repeaters")
     for index, (_, name) in enumerate(numbered):
         classes[name] = "slew/capacitance repair" if index < cut else "setup repair"
     if abs(len(numbered) - cut - logged) > max(5, 0.05 * logged):
         fail(f"5_1_grt: {len(numbered) - cut} repeaters above the counter gap, the log reports {logged} setup buffers")
     split = {"repair_design": cut, "setup repair": len(numbered) - cut, "late repair_design": len(late),
-             "gap": [numbered[cut - 1][0], numbered[cut][0]] if 0 < cut < len(numbered) else None}
+             "gap": [numbered[cut - 1][0], numbered[cut][0]] if 0 < cut < len(numbered) else None, "rule": rule}
     return classes, stages, split
 
 
@@ -353,7 +362,11 @@ def report_classes(level, netlist, classes, stages, split, logs, stage_counts):
     out.append("3_4_rsz: repair_design; 4_1_cts: clock tree, setup repair, hold repair; 5_1_grt: repair_design,")
     out.append("setup repair, hold repair on the global routes. The top's second pass of spare islands, before")
     out.append("legalization, first appears in 4_1_cts, since no stage database lies between 3_4_rsz and it.")
-    if split["gap"]:
+    if split["gap"] and split["rule"] == "count":
+        out.append(f"5_1_grt: the instance counter runs without a gap, so repair_design and setup repair are told "
+                   f"apart by repair_design's logged count, {split['gap'][0]} to {split['gap'][1]}:")
+        out.append(f"{split['repair_design']} below it, {split['setup repair']} above it")
+    elif split["gap"]:
         out.append(f"5_1_grt: repair_design and setup repair told apart at the widest gap of the instance counter, "
                    f"{split['gap'][0]} to {split['gap'][1]}:")
         out.append(f"{split['repair_design']} below it, {split['setup repair']} above it")
