@@ -61,7 +61,7 @@ What changed against release 1.3:
 |---|---|---|---|
 | Final cells (`placed_cells`), the top's own | <= 55,000 | 50,771 | 50,356 |
 | Registers, hold buffers (`make cell-counts`) | hold buffers <= 4,000 | 7,708, 3,433 | 7,708, 2,097 |
-| Buffers and inverters by class (`make buffer-classes`) | | 32,349 (run record buffers_03, 1.2) | not counted: the script stops on its own cross-check |
+| Buffers and inverters by class (`make buffer-classes`) | | 32,349 (run record buffers_03, 1.2) | 31,880 (run record buffers_04) |
 | Spare cells, free and used (islands) | 1% to 2.5% of cell area | 1,263 free, 12 used (75) | 1,360 free (80), 2.00% |
 | Worst distance of a cell to an island (`make check-spares`) | <= 40 um | 33.3 um | 34.99 um |
 | Cell area (`cell_area_um2`) | <= 8,500 um2 | 8,445.3 um2 | 8,323.0 um2 |
@@ -107,9 +107,6 @@ Open, none of them a sign-off item:
 - Flat timing at FF leaves 0.75 ps of hold in `func` and `shift` (a row input), the least in hand of any figure; the
   top's sign-off reads +2.2 ps on its own parasitics. Flat timing takes the flow's parasitics, which put the clocks
   4 to 6 ps earlier than sign-off's; no check bounds that difference.
-- `scripts/buffer_classes.py` fails its own cross-check on the 2.0 top (`5_1_grt: 1 repeaters above the counter gap,
-  the log reports 55 setup buffers`), so the 2.0 top's buffers and inverters by class are not counted; the hold
-  buffers by class come from the analysis record.
 - The router's setup repair after the tree can keep a buffering row despite the option that bars it (*Tools*,
   section Place and route). The released layout is one where it did not; a placement that changes may bring it back
   (runs 2, 3 and 6 of run record top_16 took 6,590 to 11,990 buffers and overflowed).
