@@ -53,6 +53,20 @@ bfp_top-revision_0103,setup_slack_ns,0.038558
 bfp_top-revision_0103,synth_cells,20637
 bfp_top-revision_0103,timed_endpoints,34742
 bfp_top-revision_0103,wire_length_um,1.12323e+06
+bfp_top-revision_0201,bench_block_tuples_per_cycle,8
+bfp_top-revision_0201,cell_area_um2,8323.02
+bfp_top-revision_0201,core_area_um2,246633
+bfp_top-revision_0201,die_area_um2,248989
+bfp_top-revision_0201,excepted_endpoints,8
+bfp_top-revision_0201,exceptions,5
+bfp_top-revision_0201,hold_slack_ns,0.002196
+bfp_top-revision_0201,max_delays_ns,12.111
+bfp_top-revision_0201,period_ns,1
+bfp_top-revision_0201,power_mw,549.202
+bfp_top-revision_0201,setup_slack_ns,0.048863
+bfp_top-revision_0201,synth_cells,20652
+bfp_top-revision_0201,timed_endpoints,34750
+bfp_top-revision_0201,wire_length_um,1.17292e+06
 bfp_top-start_phase,bench_block_tuples_per_cycle,8
 bfp_top-start_phase,cell_area_um2,8445.28
 bfp_top-start_phase,core_area_um2,246633
