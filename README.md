@@ -116,10 +116,6 @@ Open, none of them a sign-off item:
   different cases than the R19 fault.
 - The top bench checks bit 2 against its own record of each batch, as it checks every status flag; neither calls
   the Python model, which is tested on its own (`model/test_model.py`).
-- The top trial `revision_0201` is built on the 2.0 base (equivalence with its patched RTL proved, masks V1 and M2,
-  slack unchanged), but its whole sign-off is not complete: the first run was ended by the out-of-memory killer
-  beside the release run, and the second was stopped at the six-hour mark with 27 groups passed and DRC through 277
-  of 516 windows (run record eco_06). It is not signed off.
 - Mutant survivors, SRAM estimates, DRC sampling and the other items listed for earlier releases below stand.
 
 ### ECO trials
@@ -131,7 +127,7 @@ variant with a `[frozen]` table on the base's routed layout (run record eco_06).
 | Trial | Change | Nets rerouted | Masks | Sign-off |
 |---|---|---|---|---|
 | `inverter_pair` (tile) | two spare inverters in series into one register's data input, RTL unchanged | 4 (of at most 6) | V1 to M4 | SIGNOFF PASS, 30 checks, frozen 5 of 5 |
-| `revision_0201` (top) | revision 0x0200 to 0x0201: bit 0's readers moved from its tie-low to its tie-high, the RTL package and the statement patched | 2 (of at most 2): 1 routed, 1 left with one pin | V1, M2 | not signed off: its whole run was stopped at the six-hour mark with 27 groups passed (frozen 4 of 4, bench, gatesim, mutants, slack, electrical among them) and DRC through 277 of 516 windows without a finding |
+| `revision_0201` (top) | revision 0x0200 to 0x0201: bit 0's readers moved from its tie-low to its tie-high, the RTL package and the statement patched | 2 (of at most 2): 1 routed, 1 left with one pin | V1, M2 | SIGNOFF PASS, 30 checks, frozen 4 of 4 (its first run with `--record`; see run record eco_06) |
 
 ## Earlier releases
 
