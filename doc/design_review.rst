@@ -333,7 +333,7 @@ the sign-off command's lock rule as the facts. The review found R24 to R28.
      - the top trial ``revision_0201``: its variant's ``lock,design,bench`` passes (16 of 16) and, with the
        statement's patch left out, fails every run with ``status revision 0201, expected 0200``; the bench on a
        package of 0x0201 against a statement of 0x0200 fails the same way; the trial's whole sign-off, SIGNOFF PASS
-       with 30 checks, the bench's among them (run record eco_06)
+       with 31 checks, the bench's among them (run record eco_06)
    * - R25
      - Repairing every ``core_clk`` input against flat timing's earlier reference would open about 1,190 input
        endpoints by about 9 ps, some 70 um2 and 1,190 delay cells against the headroom under the top's goals. The

@@ -27,7 +27,7 @@ Trial              Nets rerouted (goal) Masks      Proof      Slack before/after
 The slacks are the stage's own (setup at SS, hold at FF, each on its own extracted parasitics). The tile trial's
 sign-off figures equal those of the tile (setup +31.1 ps, hold +5.6 ps, 3,967.0 um2, 64.32 mW).
 
-The top trial's whole sign-off took four runs. Its first run, beside the release run's top sign-off, was ended by
+The top trial's whole sign-off took five runs. Its first run, beside the release run's top sign-off, was ended by
 the out-of-memory killer after its ``grid`` group. The second, at four cores and with its own processes first in line
 for that killer, was stopped at the six-hour mark of the release with 27 groups passed and DRC through 277 of its 516
 windows. The third, ``make eco-signoff ECO=revision_0201`` alone on the main build at eight cores (build at commit
@@ -44,5 +44,12 @@ in 3,832 s and wrote the variant's 14 figures to ``runs/signoff.csv``. Its figur
 the patched copy, 20,652 against the main tree's 20,618: synthesis of the copy with its changed constant maps the
 top's logic differently, and that netlist serves the equivalence and RTL checks only, since the layout is the
 frozen base's. ``[frozen]`` found no cell added or moved, the pins, outline and ports unchanged and the base layers
-kept (4 of 4); the goals held (no cell added or moved, 2 nets rerouted of at most 2). The verdict lines are in
-``runs/excerpts/signoff_bfp_top-revision_0201.txt``.
+kept (4 of 4); the goals held (no cell added or moved, 2 nets rerouted of at most 2). The fifth run, the same
+configuration without ``--record`` once the rows were committed, gave
+
+::
+
+    SIGNOFF PASS bfp_top-revision_0201: 31 passed; not applicable: antenna, rebuilt, faults
+
+with ``record`` 16 of 16 against the rows of the fourth, in 4,640 s, partly beside a clean-clone CI run. Its verdict lines are
+in ``runs/excerpts/signoff_bfp_top-revision_0201.txt``.

@@ -120,4 +120,4 @@ signoff_top_13,bfp_top,sign-off,48.9,0.0,2.2,0,0,8323.0,c969d69,make release fro
 release_06,both,release,,,,,,,c969d69,make release from a fresh clone in 133 min: own checks pass; fold proved and its fault found; views written and tried; release_tile_05 SIGNOFF PASS (30 checks) and release_top_05 SIGNOFF PASS (31 checks)
 buffers_04,both,analysis,,,,,,,bd0898c,release 2.0 layouts by buffer class: tile 10238 (as 1.2) and top 31880 buffers and inverters; top hold buffers 2097; script fails on a log whose setup count disagrees
 eco_06,bfp_tile,eco,21.7,0.0,5.9,,0,3967.0,0409bd6,inverter_pair on the 2.0 base (tile cba94303): 4 nets rerouted; equivalence proved; SIGNOFF PASS (30 checks); frozen 5 of 5
-eco_06,bfp_top,eco,51.0,0.0,2.0,,0,8323.0,0409bd6,revision_0201 on the 2.0 top (c1f27a5b): 2 nets of at most 2; masks V1 M2; equivalence proved; plain run 30 pass and record fails (no row yet); --record run SIGNOFF PASS (30 checks); frozen 4 of 4
+eco_06,bfp_top,eco,51.0,0.0,2.0,,0,8323.0,0409bd6,revision_0201 on the 2.0 top (c1f27a5b): 2 nets of at most 2; masks V1 M2; equivalence proved; plain run 30 pass and record fails (no row yet); --record run SIGNOFF PASS (30 checks); then SIGNOFF PASS (31 checks) with record 16 of 16; frozen 4 of 4

@@ -127,7 +127,7 @@ variant with a `[frozen]` table on the base's routed layout (run record eco_06).
 | Trial | Change | Nets rerouted | Masks | Sign-off |
 |---|---|---|---|---|
 | `inverter_pair` (tile) | two spare inverters in series into one register's data input, RTL unchanged | 4 (of at most 6) | V1 to M4 | SIGNOFF PASS, 30 checks, frozen 5 of 5 |
-| `revision_0201` (top) | revision 0x0200 to 0x0201: bit 0's readers moved from its tie-low to its tie-high, the RTL package and the statement patched | 2 (of at most 2): 1 routed, 1 left with one pin | V1, M2 | SIGNOFF PASS, 30 checks, frozen 4 of 4 (its first run with `--record`; see run record eco_06) |
+| `revision_0201` (top) | revision 0x0200 to 0x0201: bit 0's readers moved from its tie-low to its tie-high, the RTL package and the statement patched | 2 (of at most 2): 1 routed, 1 left with one pin | V1, M2 | SIGNOFF PASS, 31 checks, frozen 4 of 4, record 16 of 16 (run record eco_06) |
 
 ## Earlier releases
 
