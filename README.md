@@ -30,7 +30,9 @@ and gave both SIGNOFF PASS again with the release bars (runs release_tile_05 and
 `runs/release_06.rst`; the verdict lines and the top's clock wire are in `runs/excerpts/`. The clone was made at
 f1bdca7 and brought forward to c969d69 during its tile sign-off; the commits between add only the main build's
 record row of the top (`runs/signoff.csv`), a run record and analysis scripts, none of them an input of a layout.
-The commits after c969d69 add records, this README, excerpts and the picture. `signoff/pending` holds no item.
+The commits after c969d69 add records (the trials' sign-off among them), this README, excerpts, the picture and a
+fix of the buffer-class script's split of global route's repeaters (run record buffers_04), none of them an input of
+a layout. `signoff/pending` holds no item.
 
 What changed against release 1.3:
 
