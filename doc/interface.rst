@@ -208,7 +208,7 @@ or reset, kept in 32 bits (modulo 2\ :sup:`32`) and zero-extended.
    * - 5
      - ``[383:320]``
      - flags, bit 0 set when the phase is BUILD at the flush, bit 1 set when a control pair of the batch mismatched,
-       bit 2 set when the batch began in the BUILD phase
+       bit 2 set when the batch began in the BUILD phase, the other bits 0
    * - 6
      - ``[399:384]``
      - revision, the major number in the word's bits ``[15:8]`` and the minor number in ``[7:0]``, ``16'h0200`` in
@@ -324,13 +324,15 @@ Tile ports
 
 The tile takes one entry in every cycle in which ``in_valid`` is high. The sender may offer an entry only against a
 credit. The tile's control words act as in the row streams, except that BUILD, PROBE and NOP are barriers only, because
-the tile learns the kind of every tuple from ``in_kind``.
+the tile learns the kind of every tuple from ``in_kind``. A build key and a probe tuple must have a control word between
+them, as the top always sends.
 
 A line is sent as two half-lines on consecutive transfers, the first (``line_user[6]`` = 0) and then the second
 (``line_user[6]`` = 1). The tile never interleaves the halves of different lines, and the second half follows in the
-next cycle that ``line_ready`` allows. Slot 0 of a line is the first half's low slot, slot 1 its high slot, slot 2 the
-second half's low slot and slot 3 its high slot. A partial line of ``k`` tuples fills slots 0 to ``k - 1``. An empty slot
-has its valid bit at 0 and its data at 0.
+next cycle that ``line_ready`` allows. A transfer takes place at an edge at which ``line_valid`` and ``line_ready`` are
+both high, and a refused half-line or end marker stays on the port unchanged until it is taken. Slot 0 of a line is the
+first half's low slot, slot 1 its high slot, slot 2 the second half's low slot and slot 3 its high slot. A partial line
+of ``k`` tuples fills slots 0 to ``k - 1``. An empty slot has its valid bit at 0 and its data at 0.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +364,8 @@ A credit stands for one free entry of a tile's input queue. The top keeps one co
   ``QUEUE_DEPTH`` and never goes below 0.
 * Each tile, after its reset and the clear that follows, sends ``QUEUE_DEPTH`` pulses on consecutive cycles, which hand
   the top its initial credits.
-* ``s_row0_tready`` and ``s_row1_tready`` stay low until every counter has reached ``QUEUE_DEPTH`` once.
+* ``s_row0_tready`` and ``s_row1_tready`` stay low until every counter has reached ``QUEUE_DEPTH`` once. After that, an
+  idle block keeps both high.
 
 A probe tuple needs one credit of the tile it goes to. A build key and a control pair go to all eight tiles in one cycle
 and need a credit at each.
@@ -517,7 +520,7 @@ Each reset acts on its own domain only. The core reset resets the row inputs, th
 output assembler and every counter, and discards every beat, tuple and line that is in the block. The fabric domain
 keeps running through it. The fabric reset clears the feedthrough's two stages, and the core domain keeps running
 through it, with no effect on its traffic. No data crosses between the domains, so neither reset has to wait for the
-other.
+other. Either clock may stop, or start later than the other, with no effect on the other domain.
 
 .. list-table::
    :header-rows: 1
