@@ -50,7 +50,8 @@
       "+test=reset",
       "+test=backpressure",
       "+test=dense",
-      "+test=buffers"
+      "+test=buffers",
+      "+test=counts"
     ]
   },
   "spec": "doc/spec.rst",

@@ -30,9 +30,13 @@ and gave both SIGNOFF PASS again with the release bars (runs release_tile_05 and
 `runs/release_06.rst`; the verdict lines and the top's clock wire are in `runs/excerpts/`. The clone was made at
 f1bdca7 and brought forward to c969d69 during its tile sign-off; the commits between add only the main build's
 record row of the top (`runs/signoff.csv`), a run record and analysis scripts, none of them an input of a layout.
-The commits after c969d69 add records (the trials' sign-off among them), this README, excerpts, the picture and a
-fix of the buffer-class script's split of global route's repeaters (run record buffers_04), none of them an input of
-a layout. `signoff/pending` holds no item.
+The commits after c969d69 add records (the trials' sign-off among them), this README, excerpts, the picture, a
+fix of the buffer-class script's split of global route's repeaters (run record buffers_04) and the tile bench's tenth
+run, none of them an input of a layout. That run, `counts`, sends one batch of 72,000 probes (69,135 survivors), so
+that both 32-bit counts of the end marker carry into their upper halves, and then a small batch that must count from
+zero; a tile whose upper half of either count never steps fails it (`batch 0 marker: 6464 probes, expected 72000`),
+at the package's window depth of 9 and at 12. It is the only run that carries a tile's probe count, since the top's
+long batch does not read the tiles' probe counts. `signoff/pending` holds no item.
 
 What changed against release 1.3:
 
