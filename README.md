@@ -32,7 +32,8 @@ f1bdca7 and brought forward to c969d69 during its tile sign-off; the commits bet
 record row of the top (`runs/signoff.csv`), a run record and analysis scripts, none of them an input of a layout.
 The commits after c969d69 add records (the trials' sign-off among them), this README, excerpts, the picture, a
 fix of the buffer-class script's split of global route's repeaters (run record buffers_04) and the tile bench's tenth
-run, none of them an input of a layout. That run, `counts`, sends one batch of 72,000 probes (69,135 survivors), so
+run, none of which changes a layout (the run's name is in the tile's design file, which synthesis reads only for its
+list of sources). That run, `counts`, sends one batch of 72,000 probes (69,135 survivors), so
 that both 32-bit counts of the end marker carry into their upper halves, and then a small batch that must count from
 zero; a tile whose upper half of either count never steps fails it (`batch 0 marker: 6464 probes, expected 72000`),
 at the package's window depth of 9 and at 12. It is the only run that carries a tile's probe count, since the top's
